@@ -4,14 +4,17 @@ kit = "asap7"
 cells = 36000                  # twice the planned 18,000 of the top's own logic
 
 [limits]
-ir_drop_pct = 2.5              # the top's share of the 3% static drop
+# The top's share of the 3% static drop; the partition measured 0.13% of its
+# 0.5%, so the split is now 2.75% here and 0.25% in the partition.
+ir_drop_pct = 2.75
 
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
 
-[power.macro_mw]
-fakeregfile_128x64 = 1.2
+# No [power.macro_mw]: the command adds that figure to the SRAM's own Liberty
+# power (6.17 mW each on the bench's workload), which alone already exceeds the
+# specification's 1.2 mW an SRAM.
 
 # Periods and uncertainty: 3% of the period for setup, 8 ps for hold
 [[timing.clock]]
@@ -80,3 +83,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_sector_stubs_per_crossing"
 min = 48
+
+# Outline fixed at RTL freeze: 566.838 x 141.480 um from the 58% starting
+# utilization of the partition
+[[goal]]
+figure = "die_area_um2"
+max = 80197

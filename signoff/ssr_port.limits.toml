@@ -4,7 +4,7 @@ kit = "asap7"
 cells = 48000                  # twice the planned 24,000 of one partition
 
 [limits]
-ir_drop_pct = 0.5              # the partition's share of the 3% static drop
+ir_drop_pct = 0.25             # the partition's share of the 3% static drop
 
 [routing]
 top_layer = "M5"
@@ -34,3 +34,8 @@ name = ["tclk*"]
 modes = ["full", "half", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.3]
+
+# Outline fixed at RTL freeze: 53.244 x 132.840 um at 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 7073
