@@ -19,12 +19,17 @@ corner_libs = $(foreach vt,$(VT_ORDER), \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
 SLOW_LIBS := $(call corner_libs,SS)
+# The role of a corner, for constraints that differ by corner; $(1) is a shell word
+corner_role = $$(case $(1) in SS) echo slow;; TT) echo typical;; FF) echo fast;; esac)
 SRAM_LIB := $(LIB_DIR)/fakeregfile_128x64.lib
 
 # Cells barred from the flow: flops without a scan twin, latches and clock gates (only the RTL places those),
-# and the platform's own list. Synthesis also bars the scan flops, which the floorplan step swaps in.
-DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*
-SYNTH_DONT_USE := $(DONT_USE) SDF*
+# and the platform's own list of weak cells, except the hold buffers (HB*xp67), which hold repair may use.
+# Synthesis also bars the scan flops, which the floorplan step swaps in, and the hold buffers.
+WEAK_CELLS := A*xp*_ASAP7* F*xp*_ASAP7* HA*xp*_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+  O*xp*_ASAP7* X*xp*_ASAP7*
+DONT_USE := *x1p*_ASAP7* $(WEAK_CELLS) DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* ICG*
+SYNTH_DONT_USE := $(DONT_USE) SDF* HB*
 
 RTL := $(wildcard rtl/*.sv)
 
@@ -272,7 +277,7 @@ port-final-timing: $(PORT_FINAL)/ssr_port.gds flow/scripts/final_timing.tcl
 	  for corner in SS TT FF; do \
 	    TIMING_LIBS="$(call corner_libs,$${corner})" TIMING_DB=$(PORT_RESULTS)/6_final.odb \
 	    TIMING_SPEF=$(PORT_RESULTS)/6_final.spef TIMING_SDC=$(abspath .)/$${pair#*:} \
-	    TIMING_NAME="$$mode $$corner" FLOW_SCRIPTS=$(abspath flow/scripts) \
+	    TIMING_NAME="$$mode $$corner" FLOW_SCRIPTS=$(abspath flow/scripts) TIMING_ROLE=$(call corner_role,$$corner) \
 	    TIMING_OUT=$(PORT_FINAL_TIMING)/$${mode}_$$corner.txt TIMING_PATHS=$(PORT_FINAL_TIMING)/$${mode}_$${corner}_paths.txt \
 	    $(PNR_RUN) flow/scripts/final_timing.tcl > $(PORT_FINAL_TIMING)/$${mode}_$$corner.log 2>&1 \
 	      || { tail $(PORT_FINAL_TIMING)/$${mode}_$$corner.log; exit 1; }; \

@@ -16,6 +16,21 @@ set_case_analysis 1 [get_ports test_mode]
 source [file join [file dirname [info script]] ssr_port_common.sdc]
 
 # Lane tree against cclk tree
+# In the chip both clock pins carry tclk in test mode. The lane tree from the tclk pin is deeper than the
+# cclk tree from its pin, so the column brings tclk to the tclk pin ahead of the cclk pin by the difference
+# of their mean arrivals at each corner, within 15 ps. The sign-off names the corner in SIGNOFF_ROLE and the
+# flow in TIMING_ROLE.
+set shift_role slow
+foreach variable { SIGNOFF_ROLE TIMING_ROLE } {
+  if { [info exists ::env($variable)] } {
+    set shift_role $::env($variable)
+    break
+  }
+}
+set tclk_lead [dict get { slow 141 typical 106 fast 86 } $shift_role]
+set_clock_latency -source -early [expr { -$tclk_lead - 15 }] [get_clocks tclk]
+set_clock_latency -source -late [expr { -$tclk_lead + 15 }] [get_clocks tclk]
+
 # During capture both trees run from tclk in the chip, so paths between them are paths of one clock whose
 # launch and capture trees differ. Both clocks have an edge at 0, so the hold check at that common edge is
 # the capture hold of the chip and stays. For setup the cclk period stands in for tclk's, and half the

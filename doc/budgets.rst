@@ -235,9 +235,63 @@ therefore times its cclk tree on cclk and its lane tree on tclk. Both clocks
 have an edge at 0, so the hold check between the trees at that common edge is
 the capture hold of the chip, and it stays. Setup between them is bounded by
 5000 ps, half the tclk period, in place of the cclk period that stands in for
-tclk there. The column should bring tclk to a partition's ``tclk`` pin with
-about the latency that its cclk tree gives the partition's ``cclk`` pin in test
-mode, so that this check holds in the chip as well.
+tclk there.
+
+That hold check only means something if both trees start from the same
+instant in the chip, and they do not. From its pin, tclk reaches the lane
+registers through the wire from the east edge to the rate mux, the test mux
+and the lane tree of 6,600 registers, while the cclk tree from its pin has 800
+registers. Against pins that switch together, the lane tree's mean arrival
+came 121 ps after the cclk tree's at SS and 68 ps after it at FF in the first
+routed partition, and hold repair padded every short path from cclk into the
+lane domain, 2,181 buffers in all (run ``hold_buffers``).
+
+We balance the two trees at their roots instead. In test mode the column
+brings tclk to the ``tclk`` pin ahead of the ``cclk`` pin by the difference of
+the two trees' mean arrivals, so that both trees reach their registers
+together. The lead differs by corner, because the lane tree has more cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Lane tree from ``tclk``, mean
+     - cclk tree from ``cclk``, mean
+     - Lead of ``tclk`` at the pins
+   * - SS
+     - 315.6
+     - 174.8
+     - 141
+   * - TT
+     - 233.2
+     - 127.4
+     - 106
+   * - FF
+     - 186.8
+     - 101.0
+     - 86
+
+The column meets the lead to within 15 ps at SS (``TEST_CLOCK_LEAD`` and
+``TEST_CLOCK_TOLERANCE`` of its clock tree settings). Because the column's
+paths to the two pins are made of the same kind of cells as the partition's
+trees, the lead follows the corners as the trees do, and flat timing checks
+it at TT and FF. The partition's ``shift`` constraints carry this budget as a
+source latency on tclk of minus the lead, 15 ps either way, against cclk at 0.
+The sign-off runs each corner in a session of its own and names it in
+``SIGNOFF_ROLE``. The flow times shift mode twice, once at SS and once at FF,
+and names the corner in ``TIMING_ROLE``. A constraint of one value for every
+corner would have to cover the leads of SS and FF at once, a window of 85 ps,
+and would pad both directions between the trees.
+
+To make the lead, the column delays its whole cclk tree in test mode, with
+buffers in front of the cclk mux's tclk input, and then trims each
+partition's ``tclk`` pin. The functional cclk tree is unchanged. At the top
+the same thing happens once more. In test mode the hclk tree takes tclk
+through its own mux, and it is much shallower than the cclk tree, which also
+carries the partitions' cclk trees. Buffers in front of the hclk
+mux's tclk input, and only there, bring the mean arrival of the hclk tree to
+that of the cclk tree in test mode, so capture across the register bridge needs
+no padding. The functional hclk tree is unchanged.
 
 The scan ports are routed like the register bus and get its setup budgets, 500
 at ``scan_in`` and ``scan_en`` and 714 at ``scan_out``, with a minimum of 0,

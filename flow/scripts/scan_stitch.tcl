@@ -1,6 +1,7 @@
 # Stitch the scan chains by location after global placement.
-# Flops are grouped by the root of their clock tree, each group is walked in rows of stripes from south to
-# north (serpentine), and the walk is cut into SCAN_CHAINS chains of equal length. Where a chain passes
+# Flops are grouped by the root of their clock tree and, inside it, by clock gate. Each gate's flops are
+# walked in rows of stripes from south to north (serpentine), and the walk is cut into SCAN_CHAINS chains of
+# equal length. Where a chain passes
 # from one tree to another, a lockup latch clocked by the launching flop holds the data for half a cycle.
 # SDFH has only QN, so every stage inverts: the chain report gives each chain's parity.
 source $::env(FLOW_SCRIPTS)/scan_common.tcl
@@ -21,7 +22,12 @@ foreach inst [$block getInsts] {
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   set band [expr { $y / $stripe }]
   set key [expr { $band % 2 ? -$x : $x }]
-  dict lappend groups $root_name [list $band $key $inst]
+  dict lappend groups $root_name [list $band $key $inst $x $y]
+}
+
+# Serpentine walk of entries {band key inst x y}
+proc serpentine { entries } {
+  return [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
 }
 
 set order {}
@@ -33,8 +39,28 @@ dict for { root_name members } $groups {
 set walks {}
 foreach size [lsort -integer -decreasing -index 1 $sizes] {
   set root_name [lindex $size 0]
-  set walk [lsort -integer -index 1 [dict get $groups $root_name]]
-  set walk [lsort -integer -index 0 $walk]
+  # Flops behind one clock gate stay together, so that the chain passes between the tree's gated branches,
+  # whose arrivals differ most, only once for each gate. The branches follow each other by their centres.
+  set branches [dict create]
+  foreach entry [dict get $groups $root_name] {
+    dict lappend branches [[net_of [lindex $entry 2] CLK] getName] $entry
+  }
+  set centres {}
+  dict for { branch entries } $branches {
+    set x_sum 0
+    set y_sum 0
+    foreach entry $entries {
+      incr x_sum [lindex $entry 3]
+      incr y_sum [lindex $entry 4]
+    }
+    set x [expr { $x_sum / [llength $entries] }]
+    set band [expr { $y_sum / [llength $entries] / $stripe }]
+    lappend centres [list $band [expr { $band % 2 ? -$x : $x }] $branch]
+  }
+  set walk {}
+  foreach centre [serpentine $centres] {
+    lappend walk {*}[serpentine [dict get $branches [lindex $centre 2]]]
+  }
   set members {}
   foreach entry $walk {
     set inst [lindex $entry 2]

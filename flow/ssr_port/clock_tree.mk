@@ -14,6 +14,9 @@ export CLOCK_MUX_CLOCK_PINS = u_rate_mux/u_and_full/u_cell/A u_rate_mux/u_and_ha
 # budgets count from the mean clock arrival. Every mode is read, the flow's own first.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_repair.tcl
+# Shift mode's constraints differ by corner, so it comes once for each, as mode:constraints:corner.
 export TIMING_MODES = full:$(SDC_FILE) half:$(PROJECT_DIR)/constraints/ssr_port_half.sdc \
-  shift:$(PROJECT_DIR)/constraints/ssr_port_shift.sdc
-export HOLD_SLACK_MARGIN = 10
+  shift:$(PROJECT_DIR)/constraints/ssr_port_shift.sdc:slow shift_fast:$(PROJECT_DIR)/constraints/ssr_port_shift.sdc:fast
+# Hold repair keeps 5 ps beyond the 8 ps of hold uncertainty, for hold inside the partition that reads
+# worse in the chip's flat timing than against the partition's own pins
+export HOLD_SLACK_MARGIN = 5
