@@ -718,26 +718,49 @@ Power grid and IR drop
 ----------------------
 
 The specification allows 3% of static IR drop per rail. The levels' drops add,
-so we share it as 2.5% at the top and 0.5% in a port. At the 0.7 V of the
-typical corner at which the drop is computed, that is 17.5 mV from the bumps to
-the ports' M5 pins and to the top's cells, and 3.5 mV from a port's M5 pins to
-its cells.
+so we share it as 2.75% at the top and 0.25% in a port. At the 0.7 V of the
+typical corner at which the drop is computed, that is 19.25 mV from the bumps
+to the ports' M5 pins and to the top's cells, and 1.75 mV from a port's M5
+pins to its cells. The first routed port measured 0.13%, which is why the
+share moved from the 2.5% and 0.5% of the first plan.
+
+The specification counts each SRAM at 1.2 mW. The sign-off counts an SRAM at
+the power that its Liberty gives on the workload, 6.17 mW (8.8 mA at 0.7 V),
+and can only add to that, so its figure is the stricter one and the grid is
+designed for it. The eight SRAMs then draw 70 mA from the column, against the
+14 mA that the specification's figure gives. The logic of the top draws about
+13 mA and each port about 2.5 mA.
 
 Each port has its own grid of M1 rails and M5 straps, with its supply pins on
 the M5 straps. The top has rails and M5 straps wherever it places cells (the
-column, the channels and the edge strips) and M5 straps over the SRAMs,
-crossing their M4 rails. An M8 and M9 mesh covers the whole die and drops to
-the ports' M5 pins and the top's M5 straps through via stacks on M6 and M7.
-The block is fed from bumps, each rail on its own 50 um grid, with VDD and VSS
-interleaved. The bumps are modelled as feed points on the M9 straps under each
-pad. On the 518 x 130 um die a 50 um grid gives about 10 feed points of each
-rail along the die and 2 or 3 across it, and no cell is more than about 35 um
-(half the diagonal of a 50 um square) from a feed of each rail.
+column, the channels and the edge strips) and M5 straps over the SRAMs at
+2.16 um, crossing their 45 M4 rails of each supply. Above them lie two layers
+that carry power alone:
 
-Each SRAM counts as 1.2 mW, 1.7 mA at 0.7 V, and the eight take 9.6 mW and
-13.7 mA from the column's mesh. The power of the logic comes from the
-workload run (bench run ``workload``), and the strap widths and pitches are
-fixed only after that estimate.
+* M8, straps of 1.6 um in VDD and VSS pairs every 5.4 um over the whole die,
+  joined to every M5 strap below by via stacks;
+* M9, in bands under the bump columns. Each rail has its bumps on its own 50 um
+  grid, VSS 25 um off VDD in x and y, the pattern centred on the die. Under
+  each column of a rail's bumps lie five straps of that rail, 1.6 um wide
+  every 3.8 um, so the M9 layer alternates between a VDD band and a VSS band
+  every 25 um.
+
+A bump is modelled as a 16 um pad that feeds each M9 strap of its rail under
+it at five points along the pad. In ASAP7 every layer from M5 up has about
+0.4 ohm a square, so the top metals spread current no better than M5 does,
+and a single feed point per bump gives a drop that belongs to the model, not
+to the grid. The feed points are written into the sign-off configuration by
+a script from the flow's grid settings, and checked against the routed
+layout.
+
+The design follows the current to the SRAMs. A column bump of either rail
+feeds about 13 mA. From the pad the current spreads along the band's five M9
+straps and down into the M8 pairs it crosses every 5.4 um. M8 carries it
+across the column to the stacks above the SRAMs' M5 straps, each of which
+feeds about 0.4 mA into the M4 rails below. Each stack has at most six rows of
+cuts, because its M6 and M7 patches may be no taller than 0.64 um, which also
+keeps it clear of the enclosure rules at its ends. The measured drops are in
+the table below.
 
 Estimates and measured figures
 ------------------------------

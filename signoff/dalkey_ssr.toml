@@ -1,5 +1,5 @@
 # Top level: implementation side of the sign-off configuration
-include = "signoff/dalkey_ssr.limits.toml"
+include = ["signoff/dalkey_ssr.limits.toml", "signoff/dalkey_ssr_bumps.toml"]
 design = "designs/dalkey_ssr.json"
 patience = 4
 
@@ -114,35 +114,4 @@ name = ["scan_out"]
 modes = ["full", "half"]
 output_ns = [0.0, 0.364]
 
-# Bumps: each rail on its own 50 um grid, VSS 25 um off VDD in x and y, the
-# grids centred on the die. Each bump feeds the nearest M9 strap of its rail at
-# the bump's y; with the straps 24 um apart that point lies at most 11.3 um from
-# the bump's centre. The SRAMs' 1.2 mW each comes from the limits.
-[power]
-sources.VDD = [
-  ["M9", 9.14, 8.24], ["M9", 9.14, 58.24], ["M9", 9.14, 108.24],
-  ["M9", 57.14, 8.24], ["M9", 57.14, 58.24], ["M9", 57.14, 108.24],
-  ["M9", 105.14, 8.24], ["M9", 105.14, 58.24], ["M9", 105.14, 108.24],
-  ["M9", 153.14, 8.24], ["M9", 153.14, 58.24], ["M9", 153.14, 108.24],
-  ["M9", 201.14, 8.24], ["M9", 201.14, 58.24], ["M9", 201.14, 108.24],
-  ["M9", 249.14, 8.24], ["M9", 249.14, 58.24], ["M9", 249.14, 108.24],
-  ["M9", 297.14, 8.24], ["M9", 297.14, 58.24], ["M9", 297.14, 108.24],
-  ["M9", 369.14, 8.24], ["M9", 369.14, 58.24], ["M9", 369.14, 108.24],
-  ["M9", 417.14, 8.24], ["M9", 417.14, 58.24], ["M9", 417.14, 108.24],
-  ["M9", 465.14, 8.24], ["M9", 465.14, 58.24], ["M9", 465.14, 108.24],
-  ["M9", 513.14, 8.24], ["M9", 513.14, 58.24], ["M9", 513.14, 108.24],
-  ["M9", 561.14, 8.24], ["M9", 561.14, 58.24], ["M9", 561.14, 108.24],
-]
-sources.VSS = [
-  ["M9", 30.54, 33.24], ["M9", 30.54, 83.24], ["M9", 30.54, 133.24],
-  ["M9", 78.54, 33.24], ["M9", 78.54, 83.24], ["M9", 78.54, 133.24],
-  ["M9", 126.54, 33.24], ["M9", 126.54, 83.24], ["M9", 126.54, 133.24],
-  ["M9", 174.54, 33.24], ["M9", 174.54, 83.24], ["M9", 174.54, 133.24],
-  ["M9", 222.54, 33.24], ["M9", 222.54, 83.24], ["M9", 222.54, 133.24],
-  ["M9", 294.54, 33.24], ["M9", 294.54, 83.24], ["M9", 294.54, 133.24],
-  ["M9", 342.54, 33.24], ["M9", 342.54, 83.24], ["M9", 342.54, 133.24],
-  ["M9", 390.54, 33.24], ["M9", 390.54, 83.24], ["M9", 390.54, 133.24],
-  ["M9", 438.54, 33.24], ["M9", 438.54, 83.24], ["M9", 438.54, 133.24],
-  ["M9", 486.54, 33.24], ["M9", 486.54, 83.24], ["M9", 486.54, 133.24],
-  ["M9", 534.54, 33.24], ["M9", 534.54, 83.24], ["M9", 534.54, 133.24],
-]
+# Bumps: feed points under each pad, written by scripts/bump_sources.py from the flow's grid settings

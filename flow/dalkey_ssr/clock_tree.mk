@@ -10,16 +10,22 @@ export CLOCK_TREE_MAX_SLEW = 70
 export MEMORY_MASTER = fakeregfile_128x64
 export MEMORY_CLOCK_PINS = rclk wclk
 export MEMORY_CLOCK_ROOT = u_cclk_mux/u_cell
-export MEMORY_CLOCK_BUFFER = BUFx6f_ASAP7_75t_L
+export MEMORY_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export MEMORY_CLOCK_LEVELS = 3
 
 # Repair with propagated clocks: the constraints are read again once the trees stand, because the port
 # budgets count from the mean clock arrival
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_repair.tcl
 export POST_CTS_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 10
+# Hold repair keeps 5 ps beyond the 8 ps of hold uncertainty, because the ports' timing views stand in
+# for their netlists here and flat timing reads the paths across their pins a few ps apart from them
+export HOLD_SLACK_MARGIN = 5
 export TEST_SDC = $(PROJECT_DIR)/constraints/dalkey_ssr_shift.sdc
+# tclk at a port's tclk pin leads its cclk pin by the port's lane tree minus its cclk tree at SS
+export TEST_CLOCK_LEAD = 141
 export TEST_CLOCK_TOLERANCE = 15
+export PORT_CLOCK_TOLERANCE = 15
 export TEST_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 export CLOCK_SCENE = slow
 export PORT_LIB = $(PORT_VIEW_DIR)/ssr_port_SS.lib

@@ -66,12 +66,21 @@ export GRID_STRAP_WIDTH = 0.12
 export GRID_STRAP_SPACING = 0.072
 export GRID_STRAP_PITCH = 5.4
 export GRID_STRAP_OFFSET = 0.3
-export GRID_MESH_WIDTH = 1.6
-export GRID_MESH_SPACING = 1.0
-export GRID_M8_PITCH = 12.96
-export GRID_M8_OFFSET = 4.0
-export GRID_M9_PITCH = 24.0
-export GRID_M9_OFFSET = 6.0
+# M8 pairs across the die at a quarter of a bump pitch or so, so that the column's memories draw from
+# several straps of each rail. M9 follows the bumps: each rail on a 50 um grid, VSS 25 um off VDD in x and
+# y, the pattern centred on the die, 16 um pads. Five straps of a rail lie under each pad column.
+export GRID_M8_WIDTH = 1.6
+export GRID_M8_SPACING = 1.0
+export GRID_M8_PITCH = 5.4
+export GRID_M8_OFFSET = 1.0
+export BUMP_PITCH = 50
+export BUMP_COLUMN_X = 8.42 33.42
+export BUMP_ROW_Y = 8.24 33.24
+export BUMP_PAD = 16
+export GRID_M9_WIDTH = 1.6
+export GRID_M9_STRAPS = 5
+export GRID_M9_STRAP_PITCH = 3.8
+export GRID_STACK_ROWS = 6
 
 # Scan chains 16 and 17 of the top, stitched after global placement
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl

@@ -214,3 +214,28 @@ check-floorplan-top-fails: $(TOP_RESULTS)/3_place.odb
 	  > $(TOP_WORK)/checks/floorplan_unmirrored.log 2>&1; then \
 	  echo "the floorplan check passed a port placed against its expected orientation"; exit 1; fi
 	grep -m 1 "FAIL macro u_port4 is MY, R0 set" $(TOP_WORK)/checks/floorplan_unmirrored.log
+
+# Feed points of the bumps for the sign-off: written from the grid settings, and each checked to lie on an
+# M9 strap of its rail in the routed layout. The committed file must equal what the settings give.
+TOP_DIE := 566.838 141.48
+BUMP_SOURCES := signoff/dalkey_ssr_bumps.toml
+
+.PHONY: top-bumps check-bumps check-bumps-fails
+top-bumps:
+	$(PYTHON) scripts/bump_sources.py $(TOP_SETTINGS) --die $(TOP_DIE) > $(BUMP_SOURCES)
+
+check-bumps: $(TOP_FINAL)/dalkey_ssr.gds
+	mkdir -p $(TOP_WORK)/checks
+	$(PYTHON) scripts/bump_sources.py $(TOP_SETTINGS) --die $(TOP_DIE) --def $(TOP_FINAL)/dalkey_ssr.def \
+	  > $(TOP_WORK)/checks/bumps.toml
+	cmp $(BUMP_SOURCES) $(TOP_WORK)/checks/bumps.toml \
+	  || { echo "$(BUMP_SOURCES) differs from what the grid settings give: make top-bumps"; exit 1; }
+
+# Pads a quarter pitch off the bump grid must land off the M9 straps and fail
+check-bumps-fails: $(TOP_FINAL)/dalkey_ssr.gds
+	mkdir -p $(TOP_WORK)/checks
+	sed 's/^export BUMP_COLUMN_X = .*/export BUMP_COLUMN_X = 20.92 45.92/' $(TOP_SETTINGS) > $(TOP_WORK)/checks/shifted.mk
+	if $(PYTHON) scripts/bump_sources.py $(TOP_WORK)/checks/shifted.mk --die $(TOP_DIE) \
+	    --def $(TOP_FINAL)/dalkey_ssr.def > $(TOP_WORK)/checks/shifted.toml 2> $(TOP_WORK)/checks/shifted.log; then \
+	  echo "the bump check passed pads off the straps"; exit 1; fi
+	grep -m 1 "points off the grid" $(TOP_WORK)/checks/shifted.log

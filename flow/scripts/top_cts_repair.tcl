@@ -33,9 +33,10 @@ foreach net [$block getNets] {
   }
 }
 
-# Each memory gets a buffer of its own at its clock pins, fed from the net that feeds the nearest leaf, so
-# that it is clocked like the registers at that leaf. Its two clock pins load 50 fF, more than a leaf
-# can take on top of its registers.
+# Each memory gets a buffer of its own at its clock pins, fed from the tree MEMORY_CLOCK_LEVELS levels
+# above the nearest leaf. Its two clock pins load 50 fF, more than a leaf can take on top of its registers.
+# The memory then clocks a little ahead of the bin writer's registers, which covers most of its 50 ps of
+# hold at the inputs, while its read data still leaves late enough for the registers behind it.
 set memory_pins [dict create]
 foreach iterm $::memory_clock_pins {
   dict lappend memory_pins [$iterm getInst] $iterm
@@ -52,7 +53,14 @@ dict for { memory iterms } $memory_pins {
       set best_distance $distance
     }
   }
-  set feed [net_of [[driver_iterm $best] getInst] A]
+  set feed $best
+  for { set level 0 } { $level < $::env(MEMORY_CLOCK_LEVELS) } { incr level } {
+    set driver [driver_iterm $feed]
+    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+      break
+    }
+    set feed [net_of [$driver getInst] A]
+  }
   set name "clkbuf_memory_[regsub -all {\W} [plain_name [$memory getName]] _]"
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)] $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -71,6 +79,57 @@ global_connect
 detailed_placement
 
 set ::clock_tree_built 1
+
+# Ports against the column
+# The tree builder takes a port's cclk pin as one sink with the view's insertion, and leaves the ports'
+# registers up to 70 ps ahead of the column's, which pads every path from a port into the column. A port
+# whose registers lie on average ahead of the column's by more than half of PORT_CLOCK_TOLERANCE gets
+# buffers in front of its cclk pin.
+read_mode_sdc $::env(POST_CTS_SDC)
+estimate_parasitics -placement
+set column_times {}
+foreach inst [$block getInsts] {
+  if { ![is_flop_master [$inst getMaster]] || [$inst findITerm CLK] eq "NULL" } {
+    continue
+  }
+  set clock_net [[$inst findITerm CLK] getNet]
+  if { $clock_net ne "NULL" && [clock_root_name [clock_root_net $clock_net]] eq $::env(MEMORY_CLOCK_ROOT) } {
+    set arrival [rise_arrival [get_pins [plain_name [$inst getName]]/CLK]]
+    if { $arrival ne "" } {
+      lappend column_times [lindex $arrival 2]
+    }
+  }
+}
+set column_mean [expr { [tcl::mathop::+ {*}$column_times] / [llength $column_times] }]
+
+proc port_register_mean { p } {
+  set pin [get_pins u_port$p/cclk]
+  set slew [get_property $pin slew_max]
+  set inside [expr { ([view_tree_delay $::env(PORT_LIB) cclk min $slew] \
+    + [view_tree_delay $::env(PORT_LIB) cclk max $slew]) / 2.0 }]
+  return [expr { [lindex [rise_arrival $pin] 2] + $inside }]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+for { set p 0 } { $p < 8 } { incr p } {
+  set iterm [[$block findInst u_port$p] findITerm cclk]
+  lassign [$iterm getAvgXY] found x y
+  set mean [port_register_mean $p]
+  set before_mean $mean
+  set added 0
+  while { $column_mean - $mean > $::env(PORT_CLOCK_TOLERANCE) / 2.0 && $added < 12 } {
+    insert_buffer -buffer_cell $::env(TEST_CLOCK_BUFFER) -load_pins [get_pins u_port$p/cclk] \
+      -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+      -buffer_name cclk_port_delay_$p -net_name cclk_port_delay_$p
+    estimate_parasitics -placement
+    set mean [port_register_mean $p]
+    incr added
+  }
+  puts [format "port %d cclk: registers at %.1f ps against the column's %.1f ps, %d buffers, now %.1f ps" \
+    $p $before_mean $column_mean $added $mean]
+}
+detailed_placement
+
 source $::env(FLOW_SCRIPTS)/top_test_clock.tcl
 
 read_mode_sdc $::env(POST_CTS_SDC)

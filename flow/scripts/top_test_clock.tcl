@@ -1,5 +1,6 @@
-# tclk at the ports' tclk pins, brought to the latency that the cclk tree gives their cclk pins in shift
-# mode, so that capture between a port's lane and cclk trees keeps the hold margin of the port's own run.
+# tclk at the ports' tclk pins, brought TEST_CLOCK_LEAD ahead of the latency that the cclk tree gives their
+# cclk pins in shift mode. A port's lane tree from its tclk pin is that much deeper than its cclk tree, so
+# capture between the two trees keeps the hold margin of the port's own run.
 # The tree builder balances the ports' tclk registers against the column's instead, which leaves a port's
 # pins up to 160 ps apart. Buffers of the delay chain that all the ports share are taken out while a port
 # is late, a side that is still late is fed from further up the trunk, and early ports get buffers in
@@ -11,7 +12,7 @@ proc tclk_offsets { } {
   for { set p 0 } { $p < 8 } { incr p } {
     set test [lindex [rise_arrival [get_pins u_port$p/tclk]] 2]
     set core [lindex [rise_arrival [get_pins u_port$p/cclk]] 2]
-    lappend offsets [expr { $test - $core }]
+    lappend offsets [expr { $test - $core + $::env(TEST_CLOCK_LEAD) }]
   }
   return $offsets
 }
@@ -47,7 +48,7 @@ proc remove_tree_buffer { inst } {
 read_mode_sdc $::env(TEST_SDC)
 estimate_parasitics -placement
 set offsets [tclk_offsets]
-puts "tclk pin minus cclk pin in shift mode, before: [lmap offset $offsets { format %.1f $offset }]"
+puts "tclk pin minus cclk pin plus the lead in shift mode, before: [lmap offset $offsets { format %.1f $offset }]"
 
 # Shared trunk: the buffers on the way to every port, and among them those that drive one buffer alone
 set paths [lmap p {0 1 2 3 4 5 6 7} { tclk_path $block [[$block findInst u_port$p] findITerm tclk] }]
@@ -120,9 +121,23 @@ if { [llength $late] && [llength $late] < 8 } {
   puts "tclk branch of ports $late: [plain_name [$head getName]] now on [$best_net getName]"
 }
 
+# Ports still late: the cclk tree's test input gets buffers in front of it, which delays every cclk pin in
+# test mode alone, until no port is late. The early ones are then padded below.
+set dbu [$block getDbUnitsPerMicron]
+lassign [[[$block findInst u_cclk_mux/u_cell] findITerm B1] getAvgXY] found mux_x mux_y
+set added 0
+while { [tcl::mathfunc::max {*}$offsets] > $::env(TEST_CLOCK_TOLERANCE) / 2.0 && $added < 40 } {
+  insert_buffer -buffer_cell $::env(TEST_CLOCK_BUFFER) -load_pins [get_pins u_cclk_mux/u_cell/B1] \
+    -location [list [expr { double($mux_x) / $dbu }] [expr { double($mux_y) / $dbu }]] \
+    -buffer_name cclk_test_delay -net_name cclk_test_delay
+  estimate_parasitics -placement
+  set offsets [tclk_offsets]
+  incr added
+}
+puts "cclk test input: $added buffers"
+
 # Ports that are now early get buffers in front of their tclk pin, one at a time, until the next would
 # overshoot
-set dbu [$block getDbUnitsPerMicron]
 for { set p 0 } { $p < 8 } { incr p } {
   set iterm [[$block findInst u_port$p] findITerm tclk]
   lassign [$iterm getAvgXY] found x y
@@ -151,4 +166,65 @@ for { set p 0 } { $p < 8 } { incr p } {
 detailed_placement
 estimate_parasitics -placement
 set offsets [tclk_offsets]
-puts "tclk pin minus cclk pin in shift mode, after: [lmap offset $offsets { format %.1f $offset }]"
+puts "tclk pin minus cclk pin plus the lead in shift mode, after: [lmap offset $offsets { format %.1f $offset }]"
+
+# hclk tree in test mode
+# In shift the hclk registers take tclk through their mux's B1 input, behind a tree far shallower than the
+# cclk tree, which also carries the ports' cclk insertion. Buffers in front of that input bring the mean
+# arrivals of the two trees together for capture across the register bridge. The functional hclk tree
+# stays as it is.
+proc tree_registers { root } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_flop_master [$inst getMaster]] } {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if { $iterm eq "NULL" || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    if { [clock_root_name [clock_root_net [$iterm getNet]]] eq $root } {
+      lappend pins [get_pins [plain_name [$inst getName]]/CLK]
+    }
+  }
+  return $pins
+}
+
+proc mean_arrival { pins } {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [rise_arrival $pin]
+    if { $arrival ne {} } {
+      set sum [expr { $sum + [lindex $arrival 2] }]
+      incr count
+    }
+  }
+  return [expr { $count ? $sum / $count : 0.0 }]
+}
+
+set core_mean [mean_arrival [tree_registers u_cclk_mux/u_cell]]
+set host_pins [tree_registers u_hclk_mux/u_cell]
+set host_mean [mean_arrival $host_pins]
+puts [format "Shift mode, mean arrival of the cclk tree %.1f ps, of the hclk tree %.1f ps" $core_mean $host_mean]
+lassign [[[$block findInst u_hclk_mux/u_cell] findITerm B1] getAvgXY] found mux_x mux_y
+set added 0
+while { $core_mean - $host_mean > $::env(TEST_CLOCK_TOLERANCE) / 2.0 && $added < 40 } {
+  insert_buffer -buffer_cell $::env(TEST_CLOCK_BUFFER) -load_pins [get_pins u_hclk_mux/u_cell/B1] \
+    -location [list [expr { double($mux_x) / $dbu }] [expr { double($mux_y) / $dbu }]] \
+    -buffer_name hclk_test_delay -net_name hclk_test_delay
+  estimate_parasitics -placement
+  set before $host_mean
+  set host_mean [mean_arrival $host_pins]
+  incr added
+  if { $host_mean - $core_mean > $core_mean - $before } {
+    remove_tree_buffer [[driver_iterm [[[$block findInst u_hclk_mux/u_cell] findITerm B1] getNet]] getInst]
+    incr added -1
+    estimate_parasitics -placement
+    set host_mean [mean_arrival $host_pins]
+    break
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts [format "hclk test input: %d buffers, mean arrival of the hclk tree now %.1f ps" $added $host_mean]
