@@ -128,15 +128,26 @@ check-four-state:
 	sh tests/four_state/file_list.sh > $(FOUR_STATE)/files.f
 	$(call bench_run,$(FOUR_STATE),four_state_tb,FOUR-STATE)
 
-# The AHB slave with hresp left without reset
+# Two broken inputs, each with one register left without reset, and each must fail on its own output: the
+# AHB slave's hresp (asynchronous reset) and the sector stream's valid (synchronous core reset)
+FOUR_STATE_AHB := $(FOUR_STATE_BROKEN)/ahb_hresp
+FOUR_STATE_STREAM := $(FOUR_STATE_BROKEN)/stream_valid
+
 check-four-state-fails:
-	mkdir -p $(FOUR_STATE_BROKEN)
-	sed -f tests/cases/ahb_hresp_no_reset.sed rtl/ssr_ahb_slave.sv > $(FOUR_STATE_BROKEN)/ssr_ahb_slave.sv
-	! cmp -s rtl/ssr_ahb_slave.sv $(FOUR_STATE_BROKEN)/ssr_ahb_slave.sv
-	sh tests/four_state/file_list.sh rtl/ssr_ahb_slave.sv=$(FOUR_STATE_BROKEN)/ssr_ahb_slave.sv \
-	  > $(FOUR_STATE_BROKEN)/files.f
+	mkdir -p $(FOUR_STATE_AHB) $(FOUR_STATE_STREAM)
+	sed -f tests/cases/ahb_hresp_no_reset.sed rtl/ssr_ahb_slave.sv > $(FOUR_STATE_AHB)/ssr_ahb_slave.sv
+	! cmp -s rtl/ssr_ahb_slave.sv $(FOUR_STATE_AHB)/ssr_ahb_slave.sv
+	sh tests/four_state/file_list.sh rtl/ssr_ahb_slave.sv=$(FOUR_STATE_AHB)/ssr_ahb_slave.sv \
+	  > $(FOUR_STATE_AHB)/files.f
+	sed -f tests/cases/stream_out_valid_no_reset.sed rtl/ssr_stream_out.sv > $(FOUR_STATE_STREAM)/ssr_stream_out.sv
+	! cmp -s rtl/ssr_stream_out.sv $(FOUR_STATE_STREAM)/ssr_stream_out.sv
+	sh tests/four_state/file_list.sh rtl/ssr_stream_out.sv=$(FOUR_STATE_STREAM)/ssr_stream_out.sv \
+	  > $(FOUR_STATE_STREAM)/files.f
 	test -n '$(value SIM_BENCH)' || { echo "the tool include defines no SIM_BENCH"; exit 1; }
-	$(call expect_failure,$(call bench_command,$(FOUR_STATE_BROKEN),four_state_tb),hresp is unknown,$(FOUR_STATE_BROKEN)/run.log)
+	$(call expect_failure,$(call bench_command,$(FOUR_STATE_AHB),four_state_tb),hresp is unknown,$(FOUR_STATE_AHB)/run.log)
+	! grep -q "sector[01]_[a-z]* is" $(FOUR_STATE_AHB)/run.log || { echo "the AHB case also fails on a stream output"; exit 1; }
+	$(call expect_failure,$(call bench_command,$(FOUR_STATE_STREAM),four_state_tb),sector[01]_valid is unknown,$(FOUR_STATE_STREAM)/run.log)
+	! grep -qE "(hresp|hreadyout|hrdata) is" $(FOUR_STATE_STREAM)/run.log || { echo "the stream case also fails on an AHB output"; exit 1; }
 
 # Rate switch of port 5 under traffic. RATE_SWITCH_LEVEL=netlist runs the routed netlists of the top and
 # the port in place of the RTL.
@@ -176,3 +187,21 @@ check-rate-switch-verilator:
 	cd $(RATE_SWITCH)/verilator && ./obj/Vrate_switch_tb > run.log 2>&1; status=$$?; \
 	  grep -E "RATE SWITCH (PASS|FAIL)" run.log || tail -20 run.log; \
 	  [ $$status -eq 0 ] && grep -q "^RATE SWITCH PASS" run.log
+
+# Proof that the port's mutant 28 (bit 1 of the aligner's bad-frame count inverted) is equivalent, with a
+# control change that must not prove
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	mkdir -p $(CHECKS)/proofs
+	sh tb/proofs/run_aligner_bad_frames.sh $(CHECKS)/proofs
+
+# Hold buffers of both final databases by path class: lane inputs, between clock trees, scan, memory pins,
+# register bus, block pins and port boundaries
+.PHONY: hold-buffers
+hold-buffers:
+	mkdir -p $(CHECKS)
+	for db in $(PORT_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.odb; do \
+	  HOLD_DB=$$db HOLD_PATTERN='hold*' FLOW_SCRIPTS=$(abspath flow/scripts) SCAN_EXCLUDE="" \
+	    $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | sed -n '/^Hold buffers/,$$p' || exit 1; \
+	done | tee $(CHECKS)/hold_buffers.txt
+	grep -q "^Hold buffers of .*dalkey_ssr" $(CHECKS)/hold_buffers.txt

@@ -1,3 +1,3 @@
-# The sector stream's valid register loses its reset. The four-state run on RTL does not find this one (the
-# synchronous core reset arrives after the simulator has written 0 through the else branch); a netlist run must.
+# The sector stream's valid register loses its reset: the four-state run must find sector<s>_valid unknown
+# while the core reset holds
 0,/^      valid <= 1'b0;$/{/^      valid <= 1'b0;$/d}

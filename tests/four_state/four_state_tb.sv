@@ -1,4 +1,5 @@
-// Four-state run from an unknown start: after the resets have acted, no output of the top may be unknown
+// Four-state run from an unknown start: after the resets have acted, no output of the top may be unknown or
+// off the value the interface gives it
 `timescale 1ns / 100fs
 
 module four_state_tb;
@@ -112,6 +113,32 @@ module four_state_tb;
     end
   end
 
+  // Reset synchronizers start asserted
+  // A synchronous reset whose condition is still unknown takes the else branch in simulation, so a register
+  // behind a synchronizer that starts unknown is loaded with known values before the reset reaches it, and a
+  // missing reset would go unseen. The synchronizers are therefore deposited in their reset state, which is
+  // one of their power-up states, and every register behind them meets the reset while still unknown.
+`define FOUR_STATE_PORT_RESETS(PORT) \
+    dut.PORT.u_reset_core.sync_stage1 = 1'b0; \
+    dut.PORT.u_reset_core.sync_stage2 = 1'b0; \
+    dut.PORT.core_reset = 1'b1; \
+    dut.PORT.u_reset_lane.sync_stage1 = 1'b0; \
+    dut.PORT.u_reset_lane.sync_stage2 = 1'b0; \
+    dut.PORT.lane_reset = 1'b1;
+
+  initial begin
+    dut.u_core_reset_sync.sync_stage1 = 1'b0;
+    dut.u_core_reset_sync.sync_stage2 = 1'b0;
+    `FOUR_STATE_PORT_RESETS(u_port0)
+    `FOUR_STATE_PORT_RESETS(u_port1)
+    `FOUR_STATE_PORT_RESETS(u_port2)
+    `FOUR_STATE_PORT_RESETS(u_port3)
+    `FOUR_STATE_PORT_RESETS(u_port4)
+    `FOUR_STATE_PORT_RESETS(u_port5)
+    `FOUR_STATE_PORT_RESETS(u_port6)
+    `FOUR_STATE_PORT_RESETS(u_port7)
+  end
+
   // Where reset has acted: the stream outputs from the fourth cclk edge after rst_core_n falls, the AHB
   // outputs from the first hclk edge that samples hresetn low. Nothing is judged before.
   int  cclk_edges_in_reset = 0;
@@ -162,6 +189,53 @@ module four_state_tb;
       if ($isunknown(hreadyout)) report_unknown("hreadyout", 64'(hreadyout));
       if ($isunknown(hresp)) report_unknown("hresp", 64'(hresp));
       if ($isunknown(hrdata)) report_unknown("hrdata", 64'(hrdata));
+    end
+  end
+
+  // Reset values
+  // While the resets hold, the stream and AHB outputs must also have the values the interface gives them,
+  // and data, slot and hrdata must rest at 0 outside the words and reads that carry them.
+  bit core_reset_held = 0;
+  bit read_data_phase = 0;
+  int wrong_count = 0;
+
+  always @(posedge cclk) begin
+    core_reset_held <= rst_core_n === 1'b0 && cclk_edges_in_reset >= 3;
+  end
+
+  always @(posedge hclk) begin
+    if (hreadyout === 1'b1) begin
+      read_data_phase <= hsel && htrans[1] && !hwrite;
+    end
+  end
+
+  task automatic report_wrong(string name, logic [63:0] value, string rule);
+    wrong_count++;
+    if (wrong_count <= 20) begin
+      $error("[%0.3f ns] %s is %0h, %s", $realtime, name, value, rule);
+    end
+  endtask
+
+  always @(negedge cclk) begin
+    if (core_reset_held) begin
+      if (sector0_valid !== 1'b0) report_wrong("sector0_valid", 64'(sector0_valid), "not 0 in the core reset");
+      if (sector1_valid !== 1'b0) report_wrong("sector1_valid", 64'(sector1_valid), "not 0 in the core reset");
+    end
+    if (core_reset_acted && sector0_valid === 1'b0 && (sector0_data !== '0 || sector0_slot !== '0)) begin
+      report_wrong("sector0_data", sector0_data, "not at rest with sector0_valid 0");
+    end
+    if (core_reset_acted && sector1_valid === 1'b0 && (sector1_data !== '0 || sector1_slot !== '0)) begin
+      report_wrong("sector1_data", sector1_data, "not at rest with sector1_valid 0");
+    end
+  end
+
+  always @(negedge hclk) begin
+    if (ahb_reset_acted && hresetn === 1'b0) begin
+      if (hreadyout !== 1'b1) report_wrong("hreadyout", 64'(hreadyout), "not 1 in the AHB reset");
+      if (hresp !== 1'b0) report_wrong("hresp", 64'(hresp), "not 0 in the AHB reset");
+    end
+    if (ahb_reset_acted && hrdata !== '0 && !(read_data_phase && hreadyout === 1'b1)) begin
+      report_wrong("hrdata", 64'(hrdata), "not 0 outside a read's last cycle");
     end
   end
 
@@ -237,11 +311,11 @@ module four_state_tb;
     if (checked_cycles < 1000) begin
       $error("only %0d cclk cycles were checked", checked_cycles);
     end
-    if (unknown_count > 0 || !core_reset_acted || !ahb_reset_acted) begin
-      $display("FOUR-STATE FAIL: %0d unknown outputs after reset", unknown_count);
+    if (unknown_count > 0 || wrong_count > 0 || !core_reset_acted || !ahb_reset_acted) begin
+      $display("FOUR-STATE FAIL: %0d unknown and %0d wrong outputs after reset", unknown_count, wrong_count);
       $fatal(1, "unknown outputs after reset");
     end
-    $display("FOUR-STATE PASS: no unknown output over %0d cclk cycles after reset", checked_cycles);
+    $display("FOUR-STATE PASS: no unknown or wrong output over %0d cclk cycles after reset", checked_cycles);
     $finish;
   end
 
