@@ -31,3 +31,12 @@ EQUIV_FAILED := "eqcheck exit [1-5] "
 
 # Own benches: $(1) file list, $(2) top module, $(3) seed. Exits non-zero on $error, $fatal or a failed assertion.
 SIM_BENCH = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/100fs
+
+# SDF on own benches: $(1) min or max, $(2) instance path, $(3) SDF file. SIM_SDF_BENCH takes SIM_BENCH's
+# arguments and the SIM_SDF options as $(4). A wire that ends at an annotated instance's own output pin takes
+# its delay there.
+SIM_SDF = -sdf $(1):$(2)=$(3)
+SIM_SDF_BENCH = $(SIM_BENCH) --threads 4 -sdf_port_wires $(4)
+
+# SDF summaries of a bench log: fails unless every cell, path and wire of each file was applied
+SIM_SDF_CHECK = $(PYTHON) tools/check_sdf_annotation.py
