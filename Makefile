@@ -351,3 +351,6 @@ include scripts/signoff.mk
 
 # Flat timing across the hierarchy
 include scripts/flat_timing.mk
+
+# Rate switch with the routed delays of both levels
+include scripts/rate_switch.mk

@@ -1,8 +1,8 @@
 # Sign-off of every level from a clean checkout: layouts to GDS, the sign-off command, then the own checks.
 # Every step runs even when one before it fails, and the target fails at the end if any did.
 
-SIGNOFF_STEPS := signoff-port signoff-top own-checks check-floorplan check-floorplan-top check-scan-shift-port \
-  check-scan-shift-top flat-timing
+SIGNOFF_STEPS := signoff-port signoff-top own-checks check-four-state-fails check-mutant-proofs check-floorplan \
+  check-floorplan-top check-bumps check-scan-shift-port check-scan-shift-top flat-timing rate-switch hold-buffers
 
 .PHONY: signoff signoff-port signoff-top signoff-layouts
 signoff:
@@ -16,9 +16,12 @@ signoff:
 
 signoff-layouts: port-final port-views top-final
 
-# The port's whole run comes first, because the top's levels check reads its verdict
+# The port's whole run comes first, because the top's levels check reads its verdict. The top then takes
+# exactly the views and the GDS that the port's run judged.
 signoff-port: port-final port-views
 	signoff run signoff/ssr_port.toml -j $(THREADS)
 
-signoff-top: top-final
+signoff-top:
+	$(MAKE) --no-print-directory top-port-views
+	$(MAKE) --no-print-directory top-final THREADS=$(THREADS)
 	signoff run signoff/dalkey_ssr.toml -j $(THREADS)

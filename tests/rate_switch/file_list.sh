@@ -1,7 +1,7 @@
 #!/bin/sh
 # File list of the rate-switch run. rtl: the top's RTL, with FILE=COPY pairs swapping in broken copies.
 # netlist TOP.v PORT.v CELLS.v: the routed netlists of the top and the port with models of every cell
-# flavour they use, as the scan shift run generates them from the kit's Liberty.
+# flavour they use, generated from the kit's Liberty (zero-delay, or with module paths for SDF).
 set -eu
 cd "$(dirname "$0")/../.."
 kind=$1
