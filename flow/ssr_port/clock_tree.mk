@@ -20,3 +20,6 @@ export TIMING_MODES = full:$(SDC_FILE) half:$(PROJECT_DIR)/constraints/ssr_port_
 # Hold repair keeps 5 ps beyond the 8 ps of hold uncertainty, for hold inside the partition that reads
 # worse in the chip's flat timing than against the partition's own pins
 export HOLD_SLACK_MARGIN = 5
+# Hold repair stops 15 ps short of a setup miss: the hold cells on the lane inputs slow down by 2.6 times
+# from FF to SS, and their wires grow after routing, so setup estimated at the clock tree stage is kind
+export SETUP_SLACK_MARGIN = 15
