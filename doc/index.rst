@@ -11,4 +11,5 @@ column that holds the top level.
    plan
    interface
    budgets
+   integration
    design_review

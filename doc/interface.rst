@@ -35,7 +35,13 @@ Clocks
 
 All clocks are asynchronous to each other. Both word clocks of every port must
 run whenever the block is powered, because the glitch-free rate mux can only
-leave a clock that is still running.
+leave a clock that is still running. Every clock is timed with a 50% duty
+cycle, and the word clocks must arrive with it, because the bound on the rate
+mux output (see Rate switch) is exactly a 50% phase of ``lclk_full``.
+
+With ``test_mode`` at 1 every clock tree runs from tclk. The top then drives
+tclk onto the ``cclk`` pin of every port partition as well as onto its
+``tclk`` pin.
 
 Top-level ports
 ---------------
@@ -117,12 +123,12 @@ Top-level ports
      - in
      - 1
      - static
-     - 1 switches every clock tree to tclk
+     - 1 switches every clock tree to tclk, 0 in service
    * - ``scan_en``
      - in
      - 1
      - tclk
-     - 1 shifts the scan chains
+     - 1 shifts the scan chains and opens every clock gate, 0 in service
    * - ``scan_in[17:0]``, ``scan_out[17:0]``
      - in, out
      - 18
@@ -158,7 +164,7 @@ Port partition ports
      - in
      - 1
      -
-     - core clock and scan clock
+     - core clock and scan clock. In test mode the top drives tclk onto both.
    * - ``rst_core_n``, ``rst_lane_n``
      - in
      - 1
@@ -204,7 +210,8 @@ Port partition ports
      - 32
      - cclk
      - read data with ``reg_ack``, zero in every other cycle and on the
-       acknowledge of a write
+       acknowledge of a write. Bits 25 to 27, 30 and 31 are tied to 0,
+       because no port register uses them.
    * - ``test_mode``, ``scan_en``
      - in
      - 1
@@ -213,8 +220,8 @@ Port partition ports
    * - ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - 2
-     - tclk
-     - the port's two scan chains
+     - lclk
+     - the port's two scan chains, which begin and end in the lane tree
 
 The port drives ``stub_valid`` and ``stub_word`` from registers on cclk, and
 the top takes every stub that is offered: there is no back pressure into the
@@ -370,8 +377,9 @@ Sector stream packet
 --------------------
 
 At cycle 0 of crossing X+9, the bins of crossing X close. For each sector, the
-stubs of each port's bin are sorted by the key {empty, |bend|, arrival slot}
-in ascending order, where empty slots sort last and |bend| runs from 0 to 8.
+stubs of each port's bin are sorted by the key {empty, ``|bend|``, arrival
+slot} in ascending order, where empty slots sort last and ``|bend|`` runs from
+0 to 8.
 The first six go out and the others are dropped and counted in the sector's
 TRUNC_COUNT.
 
@@ -549,8 +557,9 @@ Resets
    * - ``rst_core_n``
      - every cclk register of the top and the ports: counter (not aligned), bin
        fill counts, scheduler, sorter, streams, counters, port registers (lane
-       enables return to 0, so every lane empties and goes idle), the read side
-       of each port's asynchronous FIFO and the register bridge's cclk side
+       enables return to 0, so every lane empties and goes idle, and rate bits
+       to full, so every rate mux moves to ``lclk_full``), the read side of
+       each port's asynchronous FIFO and the register bridge's cclk side
      - lane domains, AHB slave
    * - ``rst_lane_n``
      - the lane domain of every port: aligners (unlocked), formatters, lane
@@ -586,8 +595,15 @@ clock. If the status has not changed after 1 us, a word clock has stopped and
 software gives up. The other seven ports carry on without loss. While a port
 switches, no pulse at its mux output is shorter than half a full-rate period.
 
+The rate mux has no reset of its own. At power-up it settles on ``lclk_full``
+within a few word-clock periods once ``rst_core_n`` has cleared the rate bit,
+provided both word clocks run.
+
 AHB responses
 -------------
+
+A transfer is taken when ``hsel``, ``htrans[1]`` and ``hready`` are 1.
+``htrans[0]`` is not read, so NONSEQ and SEQ transfers are taken alike.
 
 An access to a listed range holds ``hreadyout`` low until the register bridge
 has completed it in cclk, then ends with OKAY (read data on ``hrdata`` in the

@@ -88,7 +88,7 @@ VT_PORT_DEF ?= $(PORT_RESULTS)/6_final.def
 VT_TOP_DEF ?= $(TOP_WORK)/place/dalkey_ssr.def
 
 .PHONY: check-vt-share check-vt-share-fails
-check-vt-share:
+check-vt-share: $(VT_TOP_DEF)
 	mkdir -p $(CHECKS)/vt
 	cp -p $(VT_PORT_DEF) $(CHECKS)/vt/ssr_port.def
 	cp -p $(VT_TOP_DEF) $(CHECKS)/vt/dalkey_ssr.def

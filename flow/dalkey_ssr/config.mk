@@ -66,7 +66,7 @@ export GRID_STRAP_WIDTH = 0.12
 export GRID_STRAP_SPACING = 0.072
 export GRID_STRAP_PITCH = 5.4
 export GRID_STRAP_OFFSET = 0.3
-# M8 pairs across the die at a quarter of a bump pitch or so, so that the column's memories draw from
+# M8 pairs across the die every 5.4 um, the M5 strap pitch, so that the column's memories draw from
 # several straps of each rail. M9 follows the bumps: each rail on a 50 um grid, VSS 25 um off VDD in x and
 # y, the pattern centred on the die, 16 um pads. Five straps of a rail lie under each pad column.
 export GRID_M8_WIDTH = 1.6
