@@ -399,8 +399,10 @@ SRAM pins small. All pins are on the left edge of the macro, on M4.
 The kit provides only a typical Liberty for this macro. Each timing figure at
 an SRAM pin is therefore an estimate and carries a 10% derate. Its Verilog
 model has the ports of a single-port RAM, unlike its LEF and Liberty, and we
-simulate the macro with a model of our own that has the pins of the LEF. For
-power each SRAM counts as 1.2 mW.
+simulate the macro with a model of our own that has the pins of the LEF. The
+specification counts each SRAM at 1.2 mW, but its Liberty gives 6.17 mW on the
+workload, and the power grid is designed for that (section "Power grid and IR
+drop").
 
 Floorplan
 ---------
@@ -635,8 +637,10 @@ trees. The hierarchy hides them at both levels: the specification's limits keep
 a clock on the partition's ``cclk`` pin at 0.891 ns, so the partition's own
 shift timing sees its cclk tree on cclk and only its lane tree on tclk, and
 the top sees the partition through its timing view. Only a flat timing run in
-shift mode, with tclk on every tree, checks them. That run is not written yet
-and is listed as open. A synchronous reset sits in the functional D logic and
+shift mode, with tclk on every tree, checks them (``make flat-timing``). The
+column brings tclk to each partition's ``tclk`` pin ahead of its ``cclk`` pin
+by the extra depth of the lane tree, so that the two trees meet at their
+registers (*DALKEY-SSR timing budgets*, section "Test mode"). A synchronous reset sits in the functional D logic and
 does not disturb shifting.
 
 Resets
