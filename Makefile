@@ -354,3 +354,6 @@ include scripts/flat_timing.mk
 
 # Rate switch with the routed delays of both levels
 include scripts/rate_switch.mk
+
+# Views of both levels for the chip, from the signed-off layouts
+include scripts/handoff.mk

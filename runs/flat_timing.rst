@@ -276,3 +276,268 @@ Not checked
 * The layout of the top and the port are both being run again. The figures
   are for the port of 07:26 and the top of 08:01, and must be run again on the
   next pair.
+
+Sign-off's parasitics and budget references
+-------------------------------------------
+
+The run above read the flow's ``6_final.spef`` of each level at every corner,
+and counted the top's pin budgets from a mean clock arrival that took in the
+ports' registers. Both now follow the top's sign-off, and ``shift`` no longer
+misses at the top's pins. The figures below are for the port of 10:47 and the
+top of 10:52 (built on that port), timed on the working tree of 2026-12-20
+(uncommitted) with ``make flat-timing``.
+
+Parasitics
+~~~~~~~~~~
+
+Sign-off extracts each level afresh and writes ``parasitics/SS.spef``,
+``TT.spef`` and ``FF.spef`` into its run folder, beside the final netlist it
+wrote from the same layout (``layout/final.v``). For ASAP7 the kit has one
+rule set, so the three files are the same extraction: minimum, maximum and
+typical RC are equal, and the flat run can show no RC spread between corners.
+The three files of each level had the same sha256.
+
+We compared sign-off's port extraction with two other sources on the port's
+layout of 10:47, and its top extraction with the flow's file of the top of
+10:52.
+
+.. list-table:: Sign-off's extraction against each source, median over the nets
+   :header-rows: 1
+
+   * - Source
+     - Wire capacitance
+     - Resistance
+   * - the flow's ``6_final.spef`` (the router's own extractor), port
+     - 12.6% less (19.6 pF in all against 21.9)
+     - 2.1% more
+   * - the same, top
+     - 11.8% less (48.9 pF against 53.3)
+     - 1.9% more
+   * - OpenROAD, ``define_process_corner`` and ``extract_parasitics`` on the
+       port's final DEF with the platform's rules
+     - equal
+     - 2.8 times (7.61 Mohm in all against 3.55)
+
+An extraction of our own with OpenROAD is not equal to sign-off's, because sign-off first gives the via layers the
+platform's resistances (17.2 ohm for V1 to V3, 11.8 for V4 and V5, 8.2 for
+V6 and V7, 6.3 for V8 and V9), which the kit's LEF lacks. Repeating that set-up
+would mean copying sign-off's, so the flat run takes sign-off's own files:
+each level's ``layout/final.v`` and ``parasitics/CORNER.spef`` from the run
+that judged the layout (``PORT_SIGNOFF`` and ``TOP_SIGNOFF``, by default
+``build/signoff/ssr_port`` and ``build/signoff/dalkey_ssr``). The script
+refuses a SPEF whose name is not the session's corner or whose design is not
+its level.
+
+Sign-off's ``report.json`` lists a hash of each file it read, but takes it
+when the run ends. A run that exported the port's DEF at 10:48 recorded the
+hash of the DEF that the next port run wrote at 10:56, which it never read.
+The copy step therefore compares the run's own export of the layout
+(``layout/final.def``, equal to the flow's DEF but for the writer's comment
+line) with the level's DEF now, and still requires the project's sources that
+the run read (the constraints among them) to be unchanged.
+
+Budget references
+~~~~~~~~~~~~~~~~~
+
+Sign-off times the top with the ports as views, so its ``at_mean_arrival``
+sees the top's own registers only. The flat run now takes the reference pin
+that the top's sign-off chose for each clock, mode and corner from its
+``timing/MODE/CORNER/effective.sdc``, and hands it to the constraints in place
+of the helper's own search. The script fails if the SDC does not ask for it
+or if the pin lies in a port. It prints the reference's arrival beside the
+mean over the top's registers, for example in ``shift`` at FF::
+
+   tclk budgets count from u_read_scheduler/gen_sequencer[2].read_register[35]$_DFF_P_/CLK,
+   arrival 224.6 to 259.4 ps; mean of the top's 6196 registers 242.0 ps
+
+The same clock had counted from ``u_port2/g_lane[2].u_fifo/g_entry[3].data[5]``
+at 268.0 to 310.4 ps, so the outputs' hold requirement fell by about 43 ps. No
+budget was changed. The parasitics are also read again after the constraints,
+as sign-off does, because ``set_load`` is timed wrongly until then.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+*Before* is the committed script (the flow's SPEF, references over every
+register), *SPEF only* the committed script with sign-off's netlists and
+parasitics, and *after* both changes. The port's ``6_final.spef`` of 10:47 had
+been rewritten by then, so *before* read a fresh extraction of the same
+database by the router, which differed from the flow's file only in the last
+digits of some couplings. Each cell gives WNS and TNS in ps: setup
+at SS, hold at every corner.
+
+.. list-table:: Flat slack, port of 10:47 and top of 10:52
+   :header-rows: 1
+
+   * - Mode, corner
+     - Before
+     - SPEF only
+     - After
+     - Worst top output hold, after (ps)
+   * - full SS
+     - setup 17.1 / 0.0, hold 25.9 / 0.0
+     - setup 22.9 / 0.0, hold 25.6 / 0.0
+     - setup 22.9 / 0.0, hold 25.6 / 0.0
+     - 80.5
+   * - full TT
+     - 14.3 / 0.0
+     - 14.1 / 0.0
+     - 14.1 / 0.0
+     - 48.3
+   * - full FF
+     - 7.4 / 0.0
+     - 7.8 / 0.0
+     - 7.8 / 0.0
+     - 28.6
+   * - half SS
+     - setup 17.1 / 0.0, hold 25.9 / 0.0
+     - setup 22.9 / 0.0, hold 25.6 / 0.0
+     - setup 22.9 / 0.0, hold 25.6 / 0.0
+     - 80.5
+   * - half TT
+     - 14.3 / 0.0
+     - 14.1 / 0.0
+     - 14.1 / 0.0
+     - 48.3
+   * - half FF
+     - 7.4 / 0.0
+     - 7.8 / 0.0
+     - 7.8 / 0.0
+     - 28.6
+   * - shift SS
+     - setup 269.8 / 0.0, hold -20.0 / -1312.9
+     - setup 272.1 / 0.0, hold -20.4 / -1386.8
+     - setup 272.1 / 0.0, hold 25.6 / 0.0
+     - 75.7
+   * - shift TT
+     - -29.4 / -2894.1
+     - -27.7 / -2831.0
+     - 6.3 / 0.0
+     - 42.0
+   * - shift FF
+     - -34.5 / -4140.5
+     - -33.4 / -4161.1
+     - -4.8 / -12.6
+     - 22.1
+
+Sign-off's parasitics move flat setup by up to 5.8 ps and hold by 1.7 ps or
+less. The references clear the top's outputs in ``shift``: the worst is now
+``hresp`` with 22.1 ps at FF, where ``sector0_data[17]`` missed by 34.5 ps
+before. ``full`` and ``half`` pass at every corner either way.
+
+``shift`` at FF still fails, on the hold between a port's cclk and lane trees
+alone: -4.8 ps in ``u_port7`` (-3.2 ps with the flow's SPEF), with all other
+ports passing on this layout. That miss is in the layout and stays listed
+until the layout changes.
+
+The next pair
+~~~~~~~~~~~~~
+
+Both levels were routed again while this was written, and the port of 11:57
+with the top of 12:04 (built on it) were timed the same way, from sign-off
+runs of the parasitics check alone on that pair. Their exports matched both
+DEFs and the top's port GDS matched the port's at 12:18, but the port was
+routed again at 12:24 and the top at 12:32 before the flat run, so the inputs
+were copied by hand from those runs and timed with ``FLAT_KEEP=1``.
+
+.. list-table:: Flat slack, port of 11:57 and top of 12:04 (WNS / TNS, ps)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Before
+     - After
+     - Worst top output hold, after (ps)
+   * - full SS
+     - setup -7.0 / -146.1, hold 16.0 / 0.0
+     - setup 18.6 / 0.0, hold 15.9 / 0.0
+     - 74.0
+   * - full TT
+     - 11.3 / 0.0
+     - 11.0 / 0.0
+     - 44.3
+   * - full FF
+     - 5.7 / 0.0
+     - 5.8 / 0.0
+     - 24.9
+   * - half SS
+     - setup 17.8 / 0.0, hold 16.0 / 0.0
+     - setup 27.1 / 0.0, hold 15.9 / 0.0
+     - 74.0
+   * - half TT
+     - 11.3 / 0.0
+     - 11.0 / 0.0
+     - 44.3
+   * - half FF
+     - 5.7 / 0.0
+     - 5.8 / 0.0
+     - 24.9
+   * - shift SS
+     - setup 269.8 / 0.0, hold 16.0 / 0.0
+     - setup 269.8 / 0.0, hold 15.9 / 0.0
+     - 73.5
+   * - shift TT
+     - 11.3 / 0.0
+     - 11.0 / 0.0
+     - 42.0
+   * - shift FF
+     - 5.7 / 0.0
+     - 5.8 / 0.0
+     - 27.1
+
+Every mode and corner passes on this pair. The trees' hold in ``shift`` now
+holds with 9.1 ps at FF (``u_port0``), and the top's outputs with 27.1 ps.
+With the flow's parasitics the committed script failed ``full`` at SS on the
+lanes (``lane57_data[1]`` into ``u_port6``, -7.0 ps), which counts from the
+word clock at the pin and not from a reference: sign-off's extraction gives
+that path 18.6 ps. The setup figures therefore depend on the parasitics by
+more than the flat hold figures do.
+
+Broken inputs
+~~~~~~~~~~~~~
+
+``make flat-timing-fails`` now runs seven broken inputs, and each failed on
+its own finding:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Result
+   * - cclk period cut to 700 ps
+     - ``Flat timing FAIL full SS: setup wns -800.2 ps; ...``
+   * - a port SPEF with one net
+     - ``FAIL 100 or more loaded drivers have no parasitics, such as
+       u_port0/_20625_/Y ...``
+   * - no port SPEF at the given path
+     - ``FAIL input FLAT_PORT_SPEF is missing``
+   * - the top's SS extraction read at FF
+     - ``FAIL FLAT_TOP_SPEF is not the FF extraction``
+   * - the top's SPEF given as the port's
+     - ``FAIL FLAT_PORT_SPEF is of dalkey_ssr, not ssr_port``
+   * - a tclk reference inside ``u_port6``
+     - ``FAIL reference pin u_port6/u_async_fifo/u_sync_write_reset/sync_stage1$_DFF_P_/CLK
+       of tclk lies in a port``
+   * - a port GDS other than the one the top was built on
+     - ``the top was built on another port GDS than ...``
+
+The last check is new in the copy step: the port's netlist and parasitics are
+timed inside the top only if the top was built on the same port GDS
+(``TOP_PORT`` against ``PORT_FINAL``). Its first run on the build folder
+refused it, because the port had been routed again at 10:56 and the top not
+yet on it.
+
+A session took 20 to 30 s on 4 threads, the nine 3.4 minutes, and the broken
+inputs 1.3 minutes.
+
+Not checked
+~~~~~~~~~~~
+
+* The sign-off runs used here checked the parasitics alone (``--only
+  parasitics``, each with its own output folder). No whole run of either
+  level judged a layout that was still in place when the flat run started,
+  and the flat run must be repeated on the whole runs of a pair that stays.
+* The RC spread between corners is still not in the figures, because the kit
+  has one rule set.
+* A layout whose export matches may still have a GDS that sign-off did not
+  judge. The flat run reads no GDS, and the hand-off checks the GDS against
+  the report's hash, with the weakness above.

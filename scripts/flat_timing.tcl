@@ -31,7 +31,7 @@ proc finish { } {
 
 # Inputs
 # read_spef keeps what a net had where the file lacks it, so a missing file must stop the run here.
-foreach name { FLAT_PORT_NETLIST FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PORT_SPEF FLAT_SDC } {
+foreach name { FLAT_PORT_NETLIST FLAT_TOP_NETLIST FLAT_TOP_SPEF FLAT_PORT_SPEF FLAT_SDC FLAT_REFERENCES } {
   if { ![info exists ::env($name)] || ![file readable $::env($name)] } {
     fail "input $name is missing: [expr { [info exists ::env($name)] ? $::env($name) : {not set} }]"
   }
@@ -42,10 +42,29 @@ if { $mode ni { full half shift } } {
 if { [llength $failures] } {
   finish
 }
+
+# Each level's parasitics must be sign-off's extraction for this corner (CORNER.spef) and of that level.
+foreach { name level } { FLAT_TOP_SPEF dalkey_ssr FLAT_PORT_SPEF ssr_port } {
+  set spef $::env($name)
+  if { [file rootname [file tail $spef]] ne $corner } {
+    fail "$name is not the $corner extraction: $spef"
+  }
+  set header [open $spef]
+  set design ""
+  while { [gets $header line] >= 0 && ![regexp {^\*DESIGN "(.*)"} $line -> design] && ![string match *NAME_MAP* $line] } {}
+  close $header
+  if { $design ne $level } {
+    fail "$name is of [expr { $design eq {} ? {no design} : $design }], not $level: $spef"
+  }
+}
+if { [llength $failures] } {
+  finish
+}
 say "Flat timing $label"
 say "  top $::env(FLAT_TOP_NETLIST), $::env(FLAT_TOP_SPEF)"
 say "  port $::env(FLAT_PORT_NETLIST), $::env(FLAT_PORT_SPEF)"
 say "  constraints $::env(FLAT_SDC)"
+say "  budget references $::env(FLAT_REFERENCES)"
 
 # Libraries and netlists
 foreach lib $::env(FLAT_LIBS) {
@@ -67,10 +86,13 @@ if { ![llength $port_names] } {
 }
 
 # Parasitics
-read_spef $::env(FLAT_TOP_SPEF)
-foreach port $port_names {
-  read_spef -path $port $::env(FLAT_PORT_SPEF)
+proc read_parasitics { } {
+  read_spef $::env(FLAT_TOP_SPEF)
+  foreach port $::port_names {
+    read_spef -path $port $::env(FLAT_PORT_SPEF)
+  }
 }
+read_parasitics
 
 # Drivers without parasitics are allowed only on nets without loads (the full adders' unused CON outputs).
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
@@ -90,6 +112,10 @@ foreach row [split $annotation \n] {
     continue
   }
   set pin [get_pins -quiet $name]
+  # A top input can drive a net that sign-off's extraction leaves out, since it has no wire (htrans[0]).
+  if { $pin eq "" } {
+    set pin [get_ports -quiet $name]
+  }
   if { $pin eq "" } {
     fail "unparsed line in the annotation report: $name"
     continue
@@ -108,22 +134,105 @@ if { $partial } {
   fail "$partial drivers have parasitics in part"
 }
 
+# Budget references
+# The top's pin budgets count from the register nearest the mean clock arrival (at_mean_arrival in the
+# SDC). Flat, the helper would take that mean over the ports' registers too, which the top's sign-off never
+# sees through the views, and in shift the reference then fell inside a port. We give the SDC the pins
+# that the top's sign-off chose at this mode and corner instead, by replacing the helper's procedure each
+# time the SDC has sourced a file.
+set reference_pins {}
+set reference_file [open $::env(FLAT_REFERENCES)]
+foreach line [split [read $reference_file] \n] {
+  if { [string trim $line] eq "" } {
+    continue
+  }
+  if { [llength $line] != 2 } {
+    fail "unparsed line in FLAT_REFERENCES: $line"
+    continue
+  }
+  dict set reference_pins {*}$line
+}
+close $reference_file
+
+proc top_reference { clock } {
+  if { ![dict exists $::reference_pins $clock] } {
+    fail "the top's sign-off gave no reference pin for $clock"
+    return [list -clock $clock]
+  }
+  set name [dict get $::reference_pins $clock]
+  set pin [get_pins -quiet $name]
+  # A flat name with an escaped slash is not found by its path in the linked hierarchy.
+  if { $pin eq "" } {
+    foreach candidate [all_registers -clock_pins] {
+      if { [get_full_name $candidate] eq $name } {
+        set pin $candidate
+        break
+      }
+    }
+  }
+  if { $pin eq "" } {
+    fail "reference pin $name of $clock is not in the netlist"
+    return [list -clock $clock]
+  }
+  if { [lindex [split $name /] 0] in $::port_names } {
+    fail "reference pin $name of $clock lies in a port"
+  }
+  dict set ::referenced $clock $pin
+  return [list -clock $clock -reference_pin $pin]
+}
+
+proc replace_helper { args } {
+  proc ::at_mean_arrival { clock } { top_reference $clock }
+}
+
 # Constraints
 set ::clock_tree_built 1
+set referenced {}
+trace add execution source leave replace_helper
 read_sdc $::env(FLAT_SDC)
+trace remove execution source leave replace_helper
 
-# Budget references
-# The top's pin budgets count from the register nearest the mean clock arrival. Flat, that mean takes in
-# the ports' registers too, which the views hide, so the reference moves against the top's own run.
+# set_load in the SDC is timed wrongly until the parasitics are read again.
+read_parasitics
+
+# The mean over the top's own registers, for comparison with the reference's arrival
+proc top_mean_arrival { clock } {
+  set times {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if { [lindex [split [get_full_name $cell] /] 0] in $::port_names } {
+      continue
+    }
+    set outputs [get_pins -quiet -of_objects $cell -filter "direction == output"]
+    if { 1 in [lmap output $outputs { sta::is_clock $output }] } {
+      continue
+    }
+    with_output_to_variable text { report_arrival $pin }
+    if { [regexp -line "^\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
+      lappend times [expr { ($early + $late) / 2.0 }]
+    }
+  }
+  if { ![llength $times] } {
+    return {}
+  }
+  return [list [expr { [tcl::mathop::+ {*}$times] / [llength $times] }] [llength $times]]
+}
+
 set references [expr { $mode eq "shift" ? "tclk" : "cclk hclk" }]
 foreach clock $references {
-  set reference [dict get [at_mean_arrival $clock] -reference_pin]
+  if { ![dict exists $referenced $clock] } {
+    fail "the SDC's $clock budgets do not count from the top's reference pin"
+    continue
+  }
+  set reference [dict get $referenced $clock]
   with_output_to_variable text { report_arrival $reference }
   if { ![regexp -line "^\\($clock \\^\\) r (\\S+):(\\S+)" $text -> early late] } {
     fail "no rising $clock arrival at the reference $reference"
     continue
   }
-  say [format "  %s budgets count from %s, arrival %.1f to %.1f ps" $clock [get_full_name $reference] $early $late]
+  lassign [top_mean_arrival $clock] mean count
+  say [format "  %s budgets count from %s, arrival %.1f to %.1f ps; mean of the top's %d registers %.1f ps" \
+    $clock [get_full_name $reference] $early $late $count $mean]
 }
 
 # Rate mux
@@ -266,7 +375,7 @@ foreach { group names group_sides } $groups {
 }
 
 # Top pins
-# Kept apart from the port edge, because their budgets count from the moved references above
+# Kept apart from the port edge, because their budgets count from the references above
 foreach { side name } $sides {
   foreach { text option pins } [list "top inputs" -from [all_inputs] "top outputs" -to [all_outputs]] {
     set found [worst_path $side $option $pins]
