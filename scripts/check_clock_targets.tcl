@@ -233,21 +233,10 @@ if { $level eq "port" } {
 } elseif { $level eq "top" } {
   set port_lib $::env(CLOCK_PORT_LIB)
 
-  # cclk into the ports: the top's arrival at each port's pin plus the port's own tree. The view gives the
-  # tree without derates, so where the port's own run at this corner is given (CLOCK_PORT_REPORT), the wider
-  # of the two ranges counts.
-  set measured_inside ""
-  if { [info exists ::env(CLOCK_PORT_REPORT)] && $::env(CLOCK_PORT_REPORT) ne "" } {
-    set channel [open $::env(CLOCK_PORT_REPORT)]
-    set text [read $channel]
-    close $channel
-    if { ![regexp {cclk inside the port, from its pin: \d+ registers, insertion ([0-9.]+) to ([0-9.]+) ps} $text \
-      -> low high] } {
-      error "no cclk line in $::env(CLOCK_PORT_REPORT)"
-    }
-    set measured_inside [list $low $high]
-    say "  port run $::env(CLOCK_PORT_REPORT): cclk inside $low to $high ps"
-  }
+  # cclk into the ports: the top's arrival at each port's pin plus the port's own tree, which the view gives
+  # at the pin's slew. The view has no derates, so its earliest and latest registers take the 5% of the
+  # sign-off's early and late derates. The port's own run can't stand in, because it counts from the
+  # driving cell of its constraints.
   set cclk_reference [lindex [rising_arrival [get_ports cclk]] 1]
   set port_times {}
   set ports [get_cells -quiet u_port*]
@@ -264,14 +253,9 @@ if { $level eq "port" } {
     }
     set at_pin [expr { [lindex $arrival 1] - $cclk_reference }]
     set slew [get_property $pin slew_max]
-    set inside_min [view_tree_delay $port_lib cclk min $slew]
-    set inside_max [view_tree_delay $port_lib cclk max $slew]
-    set source "view"
-    if { $measured_inside ne "" } {
-      set inside_min [expr { min($inside_min, [lindex $measured_inside 0]) }]
-      set inside_max [expr { max($inside_max, [lindex $measured_inside 1]) }]
-      set source "view and port run"
-    }
+    set inside_min [expr { 0.95 * [view_tree_delay $port_lib cclk min $slew] }]
+    set inside_max [expr { 1.05 * [view_tree_delay $port_lib cclk max $slew] }]
+    set source "view, derated"
     say [format "  %s/cclk: pin %.1f ps (slew %.1f ps), inside %.1f to %.1f ps (%s), registers %.1f to %.1f ps" \
       $name $at_pin $slew $inside_min $inside_max $source [expr { $at_pin + $inside_min }] \
       [expr { $at_pin + $inside_max }]]

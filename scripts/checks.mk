@@ -27,7 +27,7 @@ CLOCK_PORT_MODES ?= full half
 CLOCK_TOP_MODES ?= full half
 
 clock_check = CLOCK_LEVEL=$(1) CLOCK_CORNER=$(2) CLOCK_LIBS="$(3)" CLOCK_DB=$(4) CLOCK_SPEF=$(5) \
-  CLOCK_SDC=$(abspath $(6)) CLOCK_PORT_LIB=$(7) CLOCK_PORT_REPORT=$(9) CLOCK_OUT=$(8).txt \
+  CLOCK_SDC=$(abspath $(6)) CLOCK_PORT_LIB=$(7) CLOCK_OUT=$(8).txt \
   $(PNR_RUN) scripts/check_clock_targets.tcl > $(8).log 2>&1
 
 .PHONY: check-clock-port-copy check-clock-targets check-clock-targets-top check-clock-targets-fails
@@ -51,8 +51,7 @@ check-clock-targets: check-clock-port-copy
 	done; \
 	exit $$status
 
-# The top with its routed database, parasitics and the port views it was built with. The port's own
-# report of the same corner in full rate widens the port's part where it is larger than the view's.
+# The top with its routed database, parasitics and the port views it was built with.
 # CLOCK_TOP_KEEP=1 measures the copy taken before.
 check-clock-targets-top: check-clock-targets
 	mkdir -p $(CLOCK_TOP) $(CLOCK_REPORTS)
@@ -67,7 +66,7 @@ endif
 	status=0; \
 	for mode in $(CLOCK_TOP_MODES); do \
 	  for corner in $(CHECK_CORNERS); do \
-	    $(call clock_check,top,$$corner,$(call corner_libs,$${corner}) $(SRAM_LIB) $(CLOCK_TOP)/ssr_port_$${corner}.lib,$(CLOCK_TOP)/dalkey_ssr_final.odb,$(CLOCK_TOP)/dalkey_ssr_final.spef,constraints/dalkey_ssr_$$mode.sdc,$(CLOCK_TOP)/ssr_port_$${corner}.lib,$(CLOCK_REPORTS)/top_$${corner}_$$mode,$(CLOCK_REPORTS)/port_$${corner}_full.txt) \
+	    $(call clock_check,top,$$corner,$(call corner_libs,$${corner}) $(SRAM_LIB) $(CLOCK_TOP)/ssr_port_$${corner}.lib,$(CLOCK_TOP)/dalkey_ssr_final.odb,$(CLOCK_TOP)/dalkey_ssr_final.spef,constraints/dalkey_ssr_$$mode.sdc,$(CLOCK_TOP)/ssr_port_$${corner}.lib,$(CLOCK_REPORTS)/top_$${corner}_$$mode) \
 	      || status=1; \
 	    grep -E "^  |^Clock targets" $(CLOCK_REPORTS)/top_$${corner}_$$mode.txt \
 	      || { echo "no report from top $$corner $$mode"; tail -5 $(CLOCK_REPORTS)/top_$${corner}_$$mode.log; status=1; }; \
