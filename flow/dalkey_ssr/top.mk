@@ -44,11 +44,12 @@ $(TOP_NETLIST): $(TOP_RTL) $(TOP_CONSTRAINTS) $(SYNTH_SCRIPT)
 	$(SYNTH) $(SYNTH_SCRIPT) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	$(SYNTH_LOG_CHECK) $(@D)/synth.log
 
-# Layout on the flow, from the synthesized netlist
+# Layout on the flow, from the synthesized netlist. The top bars the kit's hold buffers outside hold repair
+# (top_cts_repair.tcl), because as setup and slew buffers they broke the slew limit.
 TOP_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/dalkey_ssr/config.mk WORK_HOME=$(TOP_WORK) \
   NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(TOP_SDC)) \
-  DONT_USE_CELLS="$(DONT_USE)" PORT_VIEW_DIR=$(TOP_PORT) \
+  DONT_USE_CELLS="$(DONT_USE) HB*xp67*" PORT_VIEW_DIR=$(TOP_PORT) \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 TOP_SCRIPTS := $(addprefix flow/scripts/,top_geometry.tcl top_floorplan.tcl top_pins.tcl top_macros.tcl \
@@ -57,7 +58,7 @@ TOP_SCRIPTS := $(addprefix flow/scripts/,top_geometry.tcl top_floorplan.tcl top_
 TOP_PORT_VIEWS := $(addprefix $(TOP_PORT)/,ssr_port.lef ssr_port_SS.lib ssr_port_FF.lib ssr_port.gds)
 
 # A new netlist, port view, constraint or script starts the layout from its first step
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_PORT_VIEWS) $(TOP_CONSTRAINTS) flow/dalkey_ssr/config.mk \
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_NETLIST) $(TOP_PORT_VIEWS) $(TOP_CONSTRAINTS) flow/dalkey_ssr/config.mk flow/dalkey_ssr/top.mk \
     $(TOP_SCRIPTS)
 	mkdir -p $(@D)
 	rm -f $(TOP_RESULTS)/[1-6]_*

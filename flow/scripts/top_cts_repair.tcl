@@ -139,7 +139,11 @@ clock_report stdout
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-repair_timing_helper
+# The kit's hold buffers serve hold repair alone. As setup buffers they drove nets of several loads, and
+# broke the slew limit on the scan enable of a bin writer (347 ps at SS against 320).
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67*]
+repair_timing_helper -hold
 
 # Hold in shift mode too, where scan_en is free and every tree runs on tclk. The full-mode constraints
 # hold scan_en at 0 and would leave the shift paths unrepaired.
@@ -147,6 +151,7 @@ read_mode_sdc $::env(TEST_SDC)
 estimate_parasitics -placement
 report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use [get_lib_cells HB*xp67*]
 read_mode_sdc $::env(POST_CTS_SDC)
 
 detailed_placement
