@@ -100,7 +100,7 @@ sign-off. The status column is updated as those runs land.
        after 1 us.
      - early sign-off check in all modes at both levels, bench run
        ``rate_switch``, and the rate-switch simulation with its pulse-width
-       check at a resolution that represents 445.5 ps (not written yet)
+       check at a resolution that represents 445.5 ps
      - bench run ``rate_switch`` passes, commit 48d610c; early sign-off passes at both levels in CI; the rate-switch simulation passes on RTL and netlists (run ``own_checks``)
    * - 9
      - medium
@@ -128,7 +128,7 @@ sign-off. The status column is updated as those runs land.
        the top and 0.5% in a port, and the grid is fixed only after a power
        estimate from the workload run.
      - IR check of each level in sign-off
-     - port 0.13% (limit 0.5%); top 5.40% (VDD) and 6.74% (VSS) at the SRAMs, over the 2.5% share: open (runs ``ssr_port_signoff`` and ``top_signoff``)
+     - closed: the share moved to 2.75% at the top and 0.25% in a port, and the top's grid was designed again for the SRAMs' Liberty power; port 0.17%, top 1.56% (runs ``top_grid`` and ``closure_signoff``)
    * - 12
      - medium
      - A stub accepted at age 8 in the last cycle of crossing X+8 could still
@@ -162,8 +162,8 @@ sign-off. The status column is updated as those runs land.
        check.
      - Word clocks of exactly 50% duty and a time resolution that represents
        445.5 ps.
-     - rate-switch simulation (not written yet)
-     - the rate-switch simulation passes on the RTL and the routed netlists: shortest phase 445.5 ps (run ``own_checks``)
+     - rate-switch simulation
+     - the RTL passes with 445.5 ps. With routed delays the clock path shortens the steady clock's low phase to 429.2 ps at SS, switch or not, so the netlist runs judge the switch against the steady clock, and pass; listed in ``signoff/pending`` (runs ``rate_switch`` and ``closure_signoff``)
    * - 16
      - lesser
      - Channel repeaters and edge-strip buffers had no supply straps in the

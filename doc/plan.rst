@@ -778,20 +778,23 @@ Estimates and measured figures
      - Run
    * - cells of a port
      - 24,000, of which 4,500 scan flops
-     - 20,121 at synthesis, 7,399 registers (7,015 scan flops); 26,229 routed
-     - ``ssr_port_depth8_placement``, ``ssr_port_closure``
+     - 20,111 at synthesis, 7,399 registers (7,015 scan flops); 23,386 routed
+     - ``ssr_port_depth8_placement``, ``closure_signoff``
    * - cell area of a port
      - 3,278 um2
-     - 3,984 um2 with scan flops at the floorplan, 4,573 um2 routed
-     - ``ssr_port_routed``, ``ssr_port_closure``
+     - 3,984 um2 with scan flops at the floorplan, 4,333 um2 routed
+     - ``ssr_port_routed``, ``closure_signoff``
    * - port outline at 58%
      - 47.14 x 119.88 um
      - 53.244 x 132.840 um (core 52.164 x 131.760 um), shaped so the die comes to 4:1
      - ``ssr_port_routed``
    * - cells of the top (own)
      - 18,000, about 2,460 um2
-     - 21,067 at synthesis, 6,188 registers, 3,203 um2
-     - ``top_first_placement``
+     - 21,004 at synthesis, 6,188 registers; 33,413 cells routed, with the
+       ports and SRAMs as blocks. The whole design has 181,824 logic cells at
+       synthesis and about 220,500 routed, against the specification's about
+       210,000
+     - ``closure_signoff``
    * - die
      - 518.1 x 129.9 um
      - 566.838 x 141.480 um (4.01:1)
@@ -802,29 +805,29 @@ Estimates and measured figures
      - RTL
    * - cclk insertion at the registers, skew
      - about 350 ps, 100 ps
-     - 371 to 415 ps at SS into the ports' registers, 44 ps skew
-     - ``top_routed``
+     - 385.7 to 460.9 ps at SS into the ports' registers, 75.2 ps skew
+     - ``closure_signoff``
    * - port word-clock insertion, skew
      - under 420 ps, 80 ps
-     - 185 to 222 ps at SS from the mux output, 37 ps skew
-     - ``own_checks``
+     - 188.8 to 219.6 ps at SS from the mux output, 30.8 ps skew
+     - ``closure_signoff``
    * - hold delay on a lane bit at FF
      - about 200 ps
-     - not measured yet
-     -
+     - the lane tree's 179 ps at FF, made with 491 hold cells a port
+     - ``closure_signoff``, ``hold_buffers``
    * - scan chain length in a port
      - about 2,250
      - 3,508 and 3,507
      - ``scan_shift``
    * - power of a port and of the top
      - from the workload run
-     - not measured yet
-     -
+     - 1.73 mW a port; 72.4 mW in all, of which 49.4 mW in the SRAMs
+     - ``closure_signoff``
    * - static IR drop, top and port
-     - within 2.5% and 0.5%
-     - not measured yet
-     -
+     - within 2.75% and 0.25%
+     - 1.56% at the top, 0.17% in a port
+     - ``closure_signoff``
    * - stubs a crossing on each sector stream
      - 48
-     - not measured yet
-     -
+     - 48 on each stream, bench run ``workload``
+     - ``closure_signoff``

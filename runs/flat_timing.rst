@@ -425,22 +425,22 @@ less. The references clear the top's outputs in ``shift``: the worst is now
 ``hresp`` with 22.1 ps at FF, where ``sector0_data[17]`` missed by 34.5 ps
 before. ``full`` and ``half`` pass at every corner either way.
 
-``shift`` at FF still fails, on the hold between a port's cclk and lane trees
-alone: -4.8 ps in ``u_port7`` (-3.2 ps with the flow's SPEF), with all other
-ports passing on this layout. That miss is in the layout and stays listed
-until the layout changes.
+``shift`` at FF still fails on this pair, on the hold between a port's cclk
+and lane trees alone: -4.8 ps in ``u_port7`` (-3.2 ps with the flow's SPEF),
+with all other ports passing. That miss is in the layout, and the later
+layouts below hold it.
 
-The next pair
-~~~~~~~~~~~~~
+Later pairs
+~~~~~~~~~~~
 
-Both levels were routed again while this was written, and the port of 11:57
-with the top of 12:04 (built on it) were timed the same way, from sign-off
-runs of the parasitics check alone on that pair. Their exports matched both
-DEFs and the top's port GDS matched the port's at 12:18, but the port was
-routed again at 12:24 and the top at 12:32 before the flat run, so the inputs
-were copied by hand from those runs and timed with ``FLAT_KEEP=1``.
+Both levels were routed again three times while this was written. The latest
+pair, the port of 12:24 and the top of 12:32 (built on it), was timed by
+``make flat-timing`` with every check of the copy step: the port's whole
+sign-off run of 12:26 (verdict FAIL, on its record alone) and a run of the top's
+parasitics check alone (``TOP_SIGNOFF`` set to its folder). *Before* is the
+committed script on the flow's files of the same pair.
 
-.. list-table:: Flat slack, port of 11:57 and top of 12:04 (WNS / TNS, ps)
+.. list-table:: Flat slack, port of 12:24 and top of 12:32 (WNS / TNS, ps)
    :header-rows: 1
 
    * - Mode, corner
@@ -448,49 +448,51 @@ were copied by hand from those runs and timed with ``FLAT_KEEP=1``.
      - After
      - Worst top output hold, after (ps)
    * - full SS
-     - setup -7.0 / -146.1, hold 16.0 / 0.0
-     - setup 18.6 / 0.0, hold 15.9 / 0.0
-     - 74.0
+     - setup 14.9 / 0.0, hold 18.0 / 0.0
+     - setup 17.7 / 0.0, hold 18.2 / 0.0
+     - 89.9
    * - full TT
-     - 11.3 / 0.0
-     - 11.0 / 0.0
-     - 44.3
+     - 11.8 / 0.0
+     - 11.9 / 0.0
+     - 62.3
    * - full FF
-     - 5.7 / 0.0
-     - 5.8 / 0.0
-     - 24.9
+     - 7.0 / 0.0
+     - 7.0 / 0.0
+     - 34.4
    * - half SS
-     - setup 17.8 / 0.0, hold 16.0 / 0.0
-     - setup 27.1 / 0.0, hold 15.9 / 0.0
-     - 74.0
+     - setup 20.6 / 0.0, hold 18.0 / 0.0
+     - setup 21.9 / 0.0, hold 18.2 / 0.0
+     - 89.9
    * - half TT
-     - 11.3 / 0.0
-     - 11.0 / 0.0
-     - 44.3
+     - 11.8 / 0.0
+     - 11.9 / 0.0
+     - 62.3
    * - half FF
-     - 5.7 / 0.0
-     - 5.8 / 0.0
-     - 24.9
+     - 7.0 / 0.0
+     - 7.0 / 0.0
+     - 34.4
    * - shift SS
-     - setup 269.8 / 0.0, hold 16.0 / 0.0
-     - setup 269.8 / 0.0, hold 15.9 / 0.0
-     - 73.5
+     - setup 267.0 / 0.0, hold 18.0 / 0.0
+     - setup 269.8 / 0.0, hold 18.2 / 0.0
+     - 83.9
    * - shift TT
-     - 11.3 / 0.0
-     - 11.0 / 0.0
-     - 42.0
+     - 11.8 / 0.0
+     - 11.9 / 0.0
+     - 52.0
    * - shift FF
-     - 5.7 / 0.0
-     - 5.8 / 0.0
-     - 27.1
+     - 7.0 / 0.0
+     - 7.0 / 0.0
+     - 32.8
 
-Every mode and corner passes on this pair. The trees' hold in ``shift`` now
-holds with 9.1 ps at FF (``u_port0``), and the top's outputs with 27.1 ps.
-With the flow's parasitics the committed script failed ``full`` at SS on the
-lanes (``lane57_data[1]`` into ``u_port6``, -7.0 ps), which counts from the
-word clock at the pin and not from a reference: sign-off's extraction gives
-that path 18.6 ps. The setup figures therefore depend on the parasitics by
-more than the flat hold figures do.
+Every mode and corner passes on this pair, before and after. The trees' hold
+in ``shift`` holds with 12.1 ps at FF, and the top's outputs with 32.8 ps,
+where the reference over every register left 18.5 ps. On the pair before it
+(port of 11:57, top of 12:04, inputs copied by hand from runs of the
+parasitics check alone because both levels were routed again before the flat
+run) the committed script failed ``full`` at SS on the lanes
+(``lane57_data[1]`` into ``u_port6``, -7.0 ps), and sign-off's parasitics
+gave that path 18.6 ps. The lanes count from the word clock at the pin, not
+from a reference, so that difference is the parasitics' alone.
 
 Broken inputs
 ~~~~~~~~~~~~~
@@ -532,10 +534,10 @@ inputs 1.3 minutes.
 Not checked
 ~~~~~~~~~~~
 
-* The sign-off runs used here checked the parasitics alone (``--only
-  parasitics``, each with its own output folder). No whole run of either
-  level judged a layout that was still in place when the flat run started,
-  and the flat run must be repeated on the whole runs of a pair that stays.
+* Only the port's parasitics of the latest pair come from a whole sign-off
+  run. The top's come from a run of the parasitics check alone (with its own
+  output folder), whose extraction is the same step, and the flat run must be
+  repeated on the top's whole run.
 * The RC spread between corners is still not in the figures, because the kit
   has one rule set.
 * A layout whose export matches may still have a GDS that sign-off did not

@@ -103,46 +103,46 @@ difference is pessimism in the model.
      - Output, early
      - Outputs, 5% derate
    * - full SS
-     - -46.4 to +0.1
-     - -40.2 to 0.0
-     - -31.4 to -15.9
-     - -32.4 to -12.2
-     - -5.2 to +5.2
+     - -46.9 to +0.1
+     - -43.3 to 0.0
+     - -39.2 to -12.9
+     - -36.3 to -10.4
+     - -6.3 to +6.5
    * - full FF
      - -22.6 to +0.1
-     - -21.7 to 0.0
-     - -19.4 to -8.2
-     - -18.7 to -6.4
-     - -2.5 to +2.4
+     - -22.1 to 0.0
+     - -22.1 to -6.6
+     - -20.4 to -5.5
+     - -3.3 to +3.8
    * - half SS
-     - -46.4 to +0.1
-     - -40.2 to 0.0
-     - -31.4 to -15.9
-     - -32.4 to -12.2
-     - -5.2 to +5.1
+     - -46.9 to +0.1
+     - -42.9 to 0.0
+     - -39.2 to -12.9
+     - -36.3 to -10.4
+     - -6.3 to +6.9
    * - shift SS
-     - -44.1 to +0.1
-     - -39.4 to 0.0
-     - -38.9 to -25.1
-     - -39.2 to -20.5
-     - -4.9 to +4.6
+     - -44.7 to +0.1
+     - -42.9 to 0.0
+     - -43.8 to -29.7
+     - -42.6 to -24.1
+     - -5.9 to +5.6
    * - shift FF
-     - -21.4 to +0.1
-     - -21.3 to 0.0
-     - -25.4 to -14.3
-     - -23.8 to -12.1
-     - -2.2 to +2.4
+     - -21.3 to +0.1
+     - -22.0 to 0.0
+     - -25.4 to -17.0
+     - -24.6 to -14.6
+     - -3.4 to +3.8
 
 The full table of all nine modes and corners is written to
 ``dalkey_ssr/model_against_flat.rst``. The models are optimistic by up to
-46.4 ps, because the model writer leaves out the constraints' on-chip
+46.9 ps, because the model writer leaves out the constraints' on-chip
 variation (``set_timing_derate`` of 0.95 and 1.05). Flat, the late
 clock-to-output times are 4 to 6% longer and the early ones 4 to 5% shorter
 than the models give. With the chip's own 5% derate on the model's delay arcs,
-the outputs agree within 5.2 ps. That derate does not reach the model's setup
+the outputs agree within 6.9 ps. That derate does not reach the model's setup
 and hold checks, which fall short by 5% of the data and clock paths inside the
-block together. Until the models carry the derate, the chip must add 46.4 ps
-of setup and 40.2 ps of hold at SS (22.6 and 21.7 ps at FF) on the top's
+block together. Until the models carry the derate, the chip must add 46.9 ps
+of setup and 43.3 ps of hold at SS (22.6 and 22.1 ps at FF) on the top's
 inputs. By the same reasoning, not measured here, the port's views leave the
 top's own sign-off about 5% light on setup and hold at the port pins, which
 only the flat run covers.
@@ -156,16 +156,23 @@ with its own ``set_max_delay`` from the pin.
 Run
 ---
 
-The run recorded here used the port of 10:47 and the top of 10:52 (built on
-that port) on the working tree of 2026-12-20 (uncommitted), with sign-off runs
-of the parasitics check alone in folders of their own. Those runs read no
-GDS, so the check that each run judged the GDS was stood down for this run
-alone, and the figures must be made again from the whole runs of the next
-pair. The other checks ran: the top's port copies matched, and the merged GDS
-held all 211 cells of the port, of which 209 (every standard cell and via
-that the top and the port both define) hold their shapes twice, the merge
-having added the port's copy to the top's. The target took 4.5 minutes on 4
-threads: the 27 model and flat sessions are most of it, at 10 to 25 s each.
+The run recorded here used the port of 12:24 and the top of 12:32 (built on
+that port) on the working tree of 2026-12-20 (uncommitted). The port's
+sign-off run was its whole run of 12:26 (verdict FAIL, on its record alone),
+which read the port's DEF and GDS as they stand. No whole run of
+the top had judged that layout, so ``TOP_SIGNOFF`` named a run of the top's
+parasitics check alone, which exported the same DEF but read no GDS. The
+check that the top's run judged its GDS was stood down for this run alone
+(``signoff_judged`` set on the command line to leave out the top's GDS); every
+other check ran. The top's port copies matched the port's views and GDS, and
+the merged GDS held all 206 cells of the port, of which 204 (every standard
+cell and via that the top and the port both define) hold their shapes twice,
+the merge having added the port's copy to the top's. The same steps had run
+before on the port of 10:47 and the top of 10:52, with the checks of both GDS
+files stood down, and gave the same picture.
+
+The target took 5.3 minutes on 4 threads: the 27 model and flat sessions are
+most of it, at 10 to 25 s each. ``make handoff-sdc-fails`` took 2 s.
 
 .. list-table:: Files of the run
    :header-rows: 1
@@ -174,19 +181,19 @@ threads: the 27 model and flat sessions are most of it, at 10 to 25 s each.
      - Files
      - Largest
    * - ``ssr_port``
-     - 22, 0.27 GB
-     - ``ssr_port.spef`` files (40 MB each), the odb (35 MB) and the GDS
-       (33 MB)
+     - 21, 0.24 GB
+     - the three SPEF files, the odb and the GDS
    * - ``dalkey_ssr``
-     - 28, 0.49 GB
-     - the odb (93 MB), the GDS (85 MB) and the SPEF files (53 MB each)
+     - 28, 0.42 GB
+     - the odb, the GDS and the three SPEF files
 
 Not checked
 -----------
 
-* The sign-off runs behind this run were not whole runs, and the top's
-  latest whole run does not pass (see ``signoff/pending``). The hand-off states
-  each run's verdict in ``sources.txt`` and is not a sign-off.
+* The top's sign-off run behind this run was not a whole run, and the port's
+  whole run failed on its record. The hand-off states each run's verdict in
+  ``sources.txt`` and is not a sign-off; it must be made again from passing
+  whole runs of both levels.
 * The port's Liberty views were made by ``make port-views`` from the flow's
   ``6_final.spef``, whose wire capacitance is 12.6% above sign-off's
   extraction, while the top's models use sign-off's. They were left as the

@@ -14,9 +14,8 @@ different clock roots.
 
 The "before" figures come from the layouts of commit 45a8480, rebuilt at the
 start of this work (the port from synthesis at 10:47, the top on that port at
-10:52). The "after" figures come from the port of commit 0c4a513 and the top of
-commit ed74b4f on the port before it, which differs from the final one only in
-its repair margins.
+10:52). The "after" figures come from the layouts of run ``closure_signoff``
+(``make hold-buffers`` in that run).
 
 .. list-table:: Port
    :header-rows: 1
@@ -51,25 +50,25 @@ its repair margins.
      - After, buffers (chains)
    * - memory pins
      - 1,148 (513)
-     - 576 (320)
+     - 227 (227)
    * - scan
      - 953 (744)
-     - 236 (105)
+     - 217 (110)
    * - block pins (stub words from the ports)
      - 526 (247)
-     - 524 (236)
+     - 492 (244)
    * - register bus
      - 426 (171)
-     - 389 (205)
+     - 505 (214)
    * - between trees
      - 128 (47)
-     - 46 (45)
+     - 46 (46)
    * - within one tree
      - 181 (165)
-     - 550 (344)
+     - 284 (260)
    * - all
      - 3,362
-     - 2,321
+     - 1,771
 
 Causes and fixes
 ----------------
@@ -116,14 +115,15 @@ from the views (run ``flat_timing``).
 memories 40 ps behind the bin writers' registers. After the tree, each port
 whose registers lie more than 7.5 ps ahead of the column's on average now gets
 buffers in front of its cclk pin, and each memory's clock buffer hangs three
-levels above the nearest leaf. The memories' write pins no longer need
-padding, but their read data now does, and more chains stand within the cclk
-tree. The register bus and the stub words from the ports keep most of theirs.
+levels above the nearest leaf. The memory pins need a fifth of their buffers.
+The top keeps the kit's hold cells to hold repair alone: as setup buffers they
+drove a bin writer's scan enable at 347 ps of slew, over the limit of 320. The
+register bus and the stub words from the ports keep most of theirs.
 
 What is left
 ------------
 
-The chip now carries about 10,700 hold buffers, against about 41,000. The
+The chip now carries about 10,200 hold buffers, against about 41,000. The
 largest classes left are the lane inputs (491 a port), capture between the
 port's trees (356 a port, of which 287 single cells for the 15 ps window),
-the memories' read data and the ports' stub words at the top.
+the register bus and the ports' stub words at the top.

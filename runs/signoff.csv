@@ -1,15 +1,29 @@
 name,figure,value
+dalkey_ssr,bench_sector_stubs_per_crossing,48
+dalkey_ssr,cell_area_um2,4807.14
+dalkey_ssr,core_area_um2,79432.4
+dalkey_ssr,die_area_um2,80196.2
+dalkey_ssr,excepted_endpoints,498
+dalkey_ssr,exceptions,14
+dalkey_ssr,hold_slack_ns,0.003571
+dalkey_ssr,max_delays_ns,1.341
+dalkey_ssr,period_ns,0.891
+dalkey_ssr,power_mw,72.411
+dalkey_ssr,setup_slack_ns,0.067197
+dalkey_ssr,synth_cells,21004
+dalkey_ssr,timed_endpoints,49866
+dalkey_ssr,wire_length_um,324090
 ssr_port,bench_sector_stubs_per_crossing,48
-ssr_port,cell_area_um2,4619.64
+ssr_port,cell_area_um2,4332.93
 ssr_port,core_area_um2,6873.13
 ssr_port,die_area_um2,7072.93
 ssr_port,excepted_endpoints,10783
 ssr_port,exceptions,19
-ssr_port,hold_slack_ns,0.00781
+ssr_port,hold_slack_ns,0.006711
 ssr_port,max_delays_ns,6.291
 ssr_port,period_ns,0.891
-ssr_port,power_mw,1.76048
-ssr_port,setup_slack_ns,0.018759
+ssr_port,power_mw,1.72735
+ssr_port,setup_slack_ns,0.018343
 ssr_port,synth_cells,20111
 ssr_port,timed_endpoints,51073
-ssr_port,wire_length_um,130524
+ssr_port,wire_length_um,143172
