@@ -29,3 +29,11 @@ ssr_port_signoff,2026-12-20 08:07,2555ac1,ssr_port,6_final (routed with fill and
 ssr_port_signoff,2026-12-20 08:43,2555ac1,ssr_port,signoff (whole run),18.8,,7.8,,0,4619.6,"SIGNOFF FAIL: mutants:all 83.3% (25 of 30, at least 85); bench coverage gatesim structure crossings power ir slack exceptions failed only on stale pending rows; coverage 99.3% lines 97.7% branches; power 1.76 mW, IR drop 0.13%; clock pin slew 47.7 ps at TT"
 ssr_port_signoff,2026-12-20 09:11,2555ac1,ssr_port,signoff (whole run with --record),18.8,,7.8,,0,4619.6,"SIGNOFF OPEN: 25 passed, mutants open on its pending row; 14 figures written to runs/signoff.csv, all equal to the run of 08:43"
 top_signoff,2026-12-20 08:10,7f24bdf,dalkey_ssr,signoff (all groups in two parts),120.6,,6.9,,727,5039.8,"SIGNOFF FAIL: ir VDD 5.40% and VSS 6.74% (limit 2.5) at 68.29 mW, SRAMs 7.37 mW each (Liberty 6.17 plus the limits 1.2), ports 0; drc M6.W.2 678 and V7.M7.EN.1 49 markers in 171 of 855 windows (M5-to-M8 via stacks); levels: no passing port run on the GDS of 07:26; record: no row yet; crossings pass once listed; function group all pass (mutants 30 of 30 and 20 of 20, lines 99.5%, branches 98.9%); goal 48 stubs a crossing at its minimum"
+hold_buffers,2026-12-20 10:47,718247c,ssr_port,6_final (routed),,,,,,,"hold buffers by class, before (45a8480 rebuilt) and after (closure_signoff): port 4748 to 1053 (between trees 2181 to 356, scan 1246 to 18, lane inputs 1112 to 491, register bus 162 to 84); top 3362 to 1771 (memory pins 1148 to 227, scan 953 to 217)"
+top_grid,2026-12-20 12:05,718247c,dalkey_ssr,signoff power and ir alone,,,,,,,"new grid: M9 bands under the bump columns, M8 pairs every 5.4 um, six-row stacks, 16 um pads fed at 1725 points; drop VDD 1.48% VSS 1.60% (limit 2.75) at 72.97 mW with ports at 1.76 mW; was 5.40% and 6.74%"
+verification_closure,2026-12-20 11:40,50e4a28,ssr_port,bench and mutants,,,,,,,"four-state run now fails on the stream valid without reset; port draw 26 of 30, survivors 12 14 17 28; mutant 28 proved equivalent by induction, control fails"
+rate_switch,2026-12-20 12:20,62909ee,dalkey_ssr,routed netlists with SDF,,,,,,,"every SDF entry applied on nine files; steady full-rate low phase 429.2 ps at SS and 440.2 at FF at port 5's mux output; no stub lost; broken mux fails on RTL and netlist"
+closure_signoff,2026-12-20 13:17,718247c,ssr_port,signoff (whole run with --record),25.1,,6.7,,0,4332.9,"SIGNOFF PASS ssr_port: 27 passed, make signoff from a clean checkout of 8333a9c; setup half 50.2 shift 18.3; IR 0.17%; power 1.73 mW; mutants 26 of 30; die 7072.9 um2"
+closure_signoff,2026-12-20 14:02,718247c,dalkey_ssr,signoff (whole run with --record),67.2,,3.6,0,0,4807.1,"SIGNOFF PASS dalkey_ssr: 29 passed, checkout at 35531e1 on the port run of 8333a9c; setup half 107.2 shift 228.7; IR 1.56% at 72.41 mW; DRC no marker outside the stock rules; die 80196.2 um2; 181824 logic cells in all levels"
+closure_signoff,2026-12-20 15:15,718247c,dalkey_ssr,own checks,21.6,,0.1,,,,"flat timing all modes and corners pass (hold +0.1 ps shift FF in u_port1); clock targets, SLVT 4.7%, four-state and broken inputs, mutant proof, floorplan, bumps, scan shift 18 chains pass; rate switch passes again at f4e896d"
+flow_vs_signoff,2026-12-20 15:00,718247c,dalkey_ssr,6_final,52.5,,,,,,"flow's worst setup +52.5 (scan_out[0]) against sign-off's +67.2 (lane48_data[6] to u_port5); the same lane path +67.1 in the flow"
