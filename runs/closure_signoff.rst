@@ -149,10 +149,26 @@ its constraints, about 40 ps before the pin, so the union spanned 80 ps inside
 a port and the top read 102.2 ps of skew at SS. It now takes the view's range,
 derated by the sign-off's 5% early and late, and reads 75.2 ps.
 
+Release runs
+------------
+
+At 15:29 both levels' release runs (``signoff run --release``, each with an
+``--out`` of its own) started from a clean checkout of commit 4b41704, on the
+layouts of this run and its recorded figures.
+
+.. code-block:: text
+
+   SIGNOFF PASS ssr_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+The port's release run passed, its record 16 of 16 within the recorded
+figures. We stopped the top's at 16:06, before the session's end, with every
+check it had finished passing (24, among them slack, ir, power, lvs and
+bench) and its DRC at 34 of 171 windows. So there is no release 1.0 yet.
+
 Not done
 --------
 
-* The release runs (``signoff run --release``) were not made.
+* The top's release run did not finish, so the design has no release.
 * The top's worst setup path is now a lane input, ``lane48_data[6]`` through
   the top's wire and buffers into ``u_port5`` (+67.2 ps). We did not trace why
   it moved from +120.6 ps in run ``top_signoff``, whose layout is gone.
