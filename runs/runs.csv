@@ -37,5 +37,5 @@ closure_signoff,2026-12-20 13:17,718247c,ssr_port,signoff (whole run with --reco
 closure_signoff,2026-12-20 14:02,718247c,dalkey_ssr,signoff (whole run with --record),67.2,,3.6,0,0,4807.1,"SIGNOFF PASS dalkey_ssr: 29 passed, checkout at 35531e1 on the port run of 8333a9c; setup half 107.2 shift 228.7; IR 1.56% at 72.41 mW; DRC no marker outside the stock rules; die 80196.2 um2; 181824 logic cells in all levels"
 closure_signoff,2026-12-20 15:15,718247c,dalkey_ssr,own checks,21.6,,0.1,,,,"flat timing all modes and corners pass (hold +0.1 ps shift FF in u_port1); clock targets, SLVT 4.7%, four-state and broken inputs, mutant proof, floorplan, bumps, scan shift 18 chains pass; rate switch passes again at f4e896d"
 flow_vs_signoff,2026-12-20 15:00,718247c,dalkey_ssr,6_final,52.5,,,,,,"flow's worst setup +52.5 (scan_out[0]) against sign-off's +67.2 (lane48_data[6] to u_port5); the same lane path +67.1 in the flow"
-closure_signoff,2026-12-20 15:29,LANDCOMMIT,ssr_port,signoff (whole run with --release),25.1,,6.7,,0,4332.9,"SIGNOFF PASS ssr_port: 28 passed, release bars, record 16 of 16 within runs/signoff.csv; clean checkout of 4b41704"
-closure_signoff,2026-12-20 15:29,LANDCOMMIT,dalkey_ssr,signoff (whole run with --release),,,,,,,"stopped at 16:06 unfinished: 24 checks passed, none failed, DRC at 34 of 171 windows; no release"
+closure_signoff,2026-12-20 15:29,95f3866,ssr_port,signoff (whole run with --release),25.1,,6.7,,0,4332.9,"SIGNOFF PASS ssr_port: 28 passed, release bars, record 16 of 16 within runs/signoff.csv; clean checkout of 4b41704"
+closure_signoff,2026-12-20 15:29,95f3866,dalkey_ssr,signoff (whole run with --release),,,,,,,"stopped at 16:06 unfinished: 24 checks passed, none failed, DRC at 34 of 171 windows; no release"
