@@ -32,7 +32,7 @@ handoff-inputs:
 	    || { echo "the top was built on another $$file than $(PORT_VIEWS) holds"; exit 1; }; \
 	done
 	$(call port_built_on,$(TOP_PORT)/ssr_port.gds,$(PORT_FINAL)/ssr_port.gds)
-	$(PYTHON_EXE) scripts/gds_cell.py $(TOP_FINAL)/dalkey_ssr.gds ssr_port $(PORT_FINAL)/ssr_port.gds
+	$(PYTHON_EXE) scripts/gds_cell.py $(TOP_FINAL)/dalkey_ssr.gds ssr_port $(PORT_FINAL)/ssr_port.gds $(KIT_GDS)
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
 	mkdir -p $(HANDOFF)/ssr_port $(HANDOFF)/dalkey_ssr $(HANDOFF_WORK)
 	{ \

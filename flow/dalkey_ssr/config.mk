@@ -18,9 +18,9 @@ PORT_VIEW_DIR ?= $(PROJECT_DIR)/build/flow/ssr_port/views
 MEMORY_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PORT_VIEW_DIR)/ssr_port.lef
 export ADDITIONAL_LIBS = $(MEMORY_LIB) $(PORT_VIEW_DIR)/ssr_port_SS.lib
-export ADDITIONAL_GDS = $(PORT_VIEW_DIR)/ssr_port.gds
-# The memories have no layout
-export GDS_ALLOW_EMPTY = fake.*
+# The memories have no layout. The port's cell stays empty here and its GDS goes in after the flow, since
+# a GDS read on top of the kit's would give every standard cell and via they share its shapes twice.
+export GDS_ALLOW_EMPTY = fake.*|ssr_port
 
 # Corners: setup at SS, hold at FF, in every stage, with the memories' one view in both
 export CORNERS = slow fast

@@ -147,7 +147,7 @@ $(TOP_FINAL)/dalkey_ssr.gds: $(TOP_RESULTS)/5_route.odb flow/dalkey_ssr/final.mk
 	mkdir -p $(@D)
 	cp $(TOP_RESULTS)/6_final.def $(@D)/dalkey_ssr.def
 	cp $(TOP_RESULTS)/6_final.v $(@D)/dalkey_ssr.v
-	cp $(TOP_RESULTS)/6_final.gds $@
+	$(PYTHON_EXE) scripts/gds_merge.py $(TOP_RESULTS)/6_final.gds ssr_port $(TOP_PORT)/ssr_port.gds $@
 
 # Routed timing with the extracted parasitics and the port's views: each mode at SS, TT and FF, one corner
 # a session. TOP_TIMING_VIEWS can name the port's newest views, to time the same layout against them.
@@ -240,3 +240,17 @@ check-bumps-fails: $(TOP_FINAL)/dalkey_ssr.gds
 	    --def $(TOP_FINAL)/dalkey_ssr.def > $(TOP_WORK)/checks/shifted.toml 2> $(TOP_WORK)/checks/shifted.log; then \
 	  echo "the bump check passed pads off the straps"; exit 1; fi
 	grep -m 1 "points off the grid" $(TOP_WORK)/checks/shifted.log
+
+# The merged GDS: the port's cells as in its own GDS, the kit's cells as in the kit's, and no cell that
+# holds a shape twice. The port's GDS read over it, as the flow's own GDS step merges, must fail.
+KIT_GDS := $(foreach vt,L R SL,$(ASAP7)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_CHECK = $(PYTHON_EXE) scripts/gds_cell.py $(1) ssr_port $(TOP_PORT)/ssr_port.gds $(KIT_GDS)
+
+.PHONY: check-gds-merge check-gds-merge-fails
+check-gds-merge: $(TOP_FINAL)/dalkey_ssr.gds
+	$(call GDS_CHECK,$<)
+
+check-gds-merge-fails: $(TOP_FINAL)/dalkey_ssr.gds
+	mkdir -p $(TOP_WORK)/checks
+	$(PYTHON_EXE) tests/cases/gds_merge_doubled.py $< $(TOP_PORT)/ssr_port.gds $(TOP_WORK)/checks/doubled.gds
+	$(call expect_failure,$(call GDS_CHECK,$(TOP_WORK)/checks/doubled.gds) > $(TOP_WORK)/checks/doubled.log 2>&1,other shapes than,$(TOP_WORK)/checks/doubled.log)
