@@ -1,32 +1,84 @@
 # Sign-off of every level from a clean checkout: layouts to GDS, the sign-off command, then the own checks.
-# Every step runs even when one before it fails, and the target fails at the end if any did.
-
-SIGNOFF_STEPS := signoff-port signoff-top own-checks check-four-state-fails check-mutant-proofs check-floorplan \
-  check-floorplan-top check-bumps check-scan-shift-port check-scan-shift-top flat-timing rate-switch hold-buffers
+# Steps that don't wait on each other run side by side: the port's sign-off beside the top's layout and
+# the checks of the layouts, and the top's sign-off once both levels are judged or built. Every step runs
+# even when another fails, and the target fails at the end if any did. Each step's output goes to its
+# own log under $(SIGNOFF_LOGS).
 
 # SIGNOFF_FLAGS goes to both sign-off runs: --record writes their figures to runs/signoff.csv, and
 # --release applies the release bars
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS := $(BUILD)/signoff_steps
 
-.PHONY: signoff signoff-port signoff-top signoff-layouts
+# Threads: the layouts keep the 8 that the recorded runs used, so that they come out the same. The port's
+# sign-off shares the machine with the top's layout and the checks; the top's has it nearly alone.
+PORT_SIGNOFF_THREADS ?= 6
+TOP_SIGNOFF_THREADS ?= 12
+
+RTL_CHECKS := check-four-state-fails check-mutant-proofs
+LAYOUT_CHECKS := own-checks check-floorplan check-floorplan-top check-bumps check-gds-merge check-gds-merge-fails \
+  check-scan-shift-port check-scan-shift-top rate-switch hold-buffers
+JUDGED_CHECKS := flat-timing
+
+# $(1) step, $(2) make goals run one after another in a serial make
+define signoff_step
+	@echo "=== $(1) started $$(date +%T)"
+	@for goal in $(2); do \
+	  if $(MAKE) --no-print-directory -j1 $$goal THREADS=8 > $(SIGNOFF_LOGS)/$(1).$$goal.log 2>&1; then \
+	    echo "--- $(1): $$goal passed $$(date +%T)"; \
+	  else \
+	    echo "--- $(1): $$goal FAILED $$(date +%T), see $(SIGNOFF_LOGS)/$(1).$$goal.log"; \
+	    echo $$goal >> $(SIGNOFF_LOGS)/failed; \
+	  fi; \
+	done
+endef
+
+# $(1) step, $(2) configuration, $(3) threads. Only SIGNOFF PASS passes: OPEN and PARTIAL exit 0 too.
+define signoff_command
+	@echo "=== $(1) started $$(date +%T)"
+	@signoff run $(2) -j $(3) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/$(1).log 2>&1; \
+	grep "^SIGNOFF" $(SIGNOFF_LOGS)/$(1).log || echo "$(1): no verdict"; \
+	if grep -q "^SIGNOFF PASS" $(SIGNOFF_LOGS)/$(1).log; then \
+	  echo "--- $(1) passed $$(date +%T)"; \
+	else \
+	  echo "--- $(1) FAILED $$(date +%T)"; echo $(1) >> $(SIGNOFF_LOGS)/failed; \
+	fi
+endef
+
+.PHONY: signoff signoff-steps step-port-layout step-port-signoff step-top-layout step-top-signoff \
+  step-rtl-checks step-layout-checks step-judged-checks signoff-layouts
 signoff:
-	failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  $(MAKE) --no-print-directory $$step THREADS=$(THREADS) SIGNOFF_FLAGS="$(SIGNOFF_FLAGS)" || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
-	echo "make signoff: every step passed"
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	@echo "make signoff: started $$(date '+%F %T') on commit $$(git rev-parse HEAD), SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)"
+	$(MAKE) --no-print-directory -j3 signoff-steps
+	@if [ -s $(SIGNOFF_LOGS)/failed ]; then \
+	  echo "make signoff: failed: $$(sort -u $(SIGNOFF_LOGS)/failed | tr '\n' ' ')"; exit 1; fi
+	@echo "make signoff: every step passed $$(date '+%F %T')"
+
+signoff-steps: step-rtl-checks step-port-signoff step-top-signoff step-layout-checks step-judged-checks
+
+step-rtl-checks:
+	$(call signoff_step,rtl-checks,$(RTL_CHECKS))
+
+step-port-layout:
+	$(call signoff_step,port-layout,port-final port-views)
+
+# The top's levels check reads the port's verdict, and the top takes exactly the views and the GDS that
+# the port's run judged
+step-port-signoff: step-port-layout
+	$(call signoff_command,port-signoff,signoff/ssr_port.toml,$(PORT_SIGNOFF_THREADS))
+
+step-top-layout: step-port-layout
+	$(call signoff_step,top-layout,top-port-views top-place top-final)
+
+step-top-signoff: step-port-signoff step-top-layout
+	$(call signoff_command,top-signoff,signoff/dalkey_ssr.toml,$(TOP_SIGNOFF_THREADS))
+
+step-layout-checks: step-top-layout
+	$(call signoff_step,layout-checks,$(LAYOUT_CHECKS))
+
+# Flat timing reads both sign-off runs' parasitics and reference pins
+step-judged-checks: step-top-signoff
+	$(call signoff_step,judged-checks,$(JUDGED_CHECKS))
 
 signoff-layouts: port-final port-views top-place top-final
-
-# The port's whole run comes first, because the top's levels check reads its verdict. The top then takes
-# exactly the views and the GDS that the port's run judged.
-signoff-port: port-final port-views
-	signoff run signoff/ssr_port.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-
-signoff-top:
-	$(MAKE) --no-print-directory top-port-views
-	$(MAKE) --no-print-directory top-place THREADS=$(THREADS)
-	$(MAKE) --no-print-directory top-final THREADS=$(THREADS)
-	signoff run signoff/dalkey_ssr.toml -j $(THREADS) $(SIGNOFF_FLAGS)
