@@ -177,3 +177,41 @@ rate-switch-fails: rate-switch-sdf $(RATE_SWITCH_TIMED_CELLS) rate-switch-repeat
 	$(SIM_SDF_CHECK) $(RATE_SWITCH_BROKEN_NETLIST)/run.log --files 9 > $(RATE_SWITCH_BROKEN_NETLIST)/annotation.txt; \
 	  status=$$?; tail -1 $(RATE_SWITCH_BROKEN_NETLIST)/annotation.txt | tee -a $(RATE_SWITCH_SUMMARY); exit $$status
 	echo "== broken mux on the netlist at $(RATE_SWITCH_BROKEN_CORNER): fails as expected" >> $(RATE_SWITCH_SUMMARY)
+
+# Duty cycle
+# Rise and fall delays of both word clocks from the top's pins to every port's mux output and lane flops,
+# flat with sign-off's parasitics of both levels, one corner a session
+CLOCK_DUTY := $(CHECKS)/clock_duty
+CLOCK_DUTY_CORNERS ?= SS TT FF
+
+# $(1) corner, $(2) port netlist, $(3) report name without its ending, $(4) port parasitics, where not sign-off's
+clock_duty_run = DUTY_CORNER=$(1) DUTY_LIBS="$(call corner_libs,$(1)) $(SRAM_LIB)" \
+  DUTY_PORT_NETLIST=$(2) DUTY_TOP_NETLIST=$(TOP_FINAL)/dalkey_ssr.v \
+  DUTY_PORT_SPEF=$(or $(4),$(PORT_SIGNOFF)/parasitics/$(1).spef) DUTY_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef \
+  DUTY_SDC=$(abspath constraints/dalkey_ssr_full.sdc) DUTY_OUT=$(3).txt \
+  $(PNR_RUN) scripts/clock_duty.tcl > $(3).log 2>&1
+
+.PHONY: clock-duty clock-duty-fails
+
+clock-duty:
+	$(call port_built_on,$(TOP_PORT)/ssr_port.gds,$(PORT_FINAL)/ssr_port.gds)
+	mkdir -p $(CLOCK_DUTY)
+	status=0; \
+	for corner in $(CLOCK_DUTY_CORNERS); do \
+	  $(call clock_duty_run,$${corner},$(PORT_FINAL)/ssr_port.v,$(CLOCK_DUTY)/$${corner}) || status=1; \
+	  grep -q "^Clock duty done $$corner" $(CLOCK_DUTY)/$$corner.txt \
+	    || { echo "no figures from $$corner"; tail -5 $(CLOCK_DUTY)/$$corner.log; status=1; }; \
+	  sed -n '/^lclk_full (period/,/^$$/p;/shortest phase at/p' $(CLOCK_DUTY)/$$corner.txt; \
+	done; \
+	exit $$status
+
+# Broken input: the port's test mux cell under another name, in its netlist and parasitics
+CLOCK_DUTY_BROKEN := $(CLOCK_DUTY)/broken
+
+clock-duty-fails:
+	mkdir -p $(CLOCK_DUTY_BROKEN)
+	sed -f tests/cases/rate_mux_test_cell_renamed.sed $(PORT_FINAL)/ssr_port.v > $(CLOCK_DUTY_BROKEN)/ssr_port.v
+	sed -f tests/cases/rate_mux_test_cell_renamed.sed $(PORT_SIGNOFF)/parasitics/SS.spef > $(CLOCK_DUTY_BROKEN)/SS.spef
+	! cmp -s $(PORT_FINAL)/ssr_port.v $(CLOCK_DUTY_BROKEN)/ssr_port.v
+	! cmp -s $(PORT_SIGNOFF)/parasitics/SS.spef $(CLOCK_DUTY_BROKEN)/SS.spef
+	$(call expect_failure,$(call clock_duty_run,SS,$(CLOCK_DUTY_BROKEN)/ssr_port.v,$(CLOCK_DUTY_BROKEN)/run,$(CLOCK_DUTY_BROKEN)/SS.spef),Clock duty FAIL SS: no pin u_port0/.*u_test_mux,$(CLOCK_DUTY_BROKEN)/run.txt)
