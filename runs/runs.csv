@@ -39,3 +39,4 @@ closure_signoff,2026-12-20 15:15,718247c,dalkey_ssr,own checks,21.6,,0.1,,,,"fla
 flow_vs_signoff,2026-12-20 15:00,718247c,dalkey_ssr,6_final,52.5,,,,,,"flow's worst setup +52.5 (scan_out[0]) against sign-off's +67.2 (lane48_data[6] to u_port5); the same lane path +67.1 in the flow"
 closure_signoff,2026-12-20 15:29,95f3866,ssr_port,signoff (whole run with --release),25.1,,6.7,,0,4332.9,"SIGNOFF PASS ssr_port: 28 passed, release bars, record 16 of 16 within runs/signoff.csv; clean checkout of 4b41704"
 closure_signoff,2026-12-20 15:29,95f3866,dalkey_ssr,signoff (whole run with --release),,,,,,,"stopped at 16:06 unfinished: 24 checks passed, none failed, DRC at 34 of 171 windows; no release"
+rate_switch_phase,2026-12-20 16:56,ba20ad2,dalkey_ssr,clock duty (flat timing of the routed levels),,,,,,,"low phase of lclk_full at the mux output 426.2 ps at SS (u_port3, tclk high), 436.0 TT, 440.1 FF, against the 445.5 ps bound, which stays unmet; lane flops 421.7 ps at SS against at most 97.1 ps of Liberty minimum pulse width; every port within 0.1 ps"
