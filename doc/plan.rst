@@ -548,6 +548,21 @@ ps or finer, for example 100 fs) and drive clocks of exactly 50% duty. A switch
 takes about two and a half periods of each word clock and up to one more of
 each for phase, under 10 ns, against the 1 us after which software gives up.
 
+The routed design misses this bound, and the miss stays listed in
+``signoff/pending`` (row ``rate_switch_phase``). The clock's falling edge
+passes the port's input buffer, the AND and OR cells and the AO22 test mux
+more slowly than its rising edge, by 18.9 ps at SS with tclk high, so the
+steady full-rate clock's low phase at the mux output is already 426.2 ps at
+SS, 436.0 ps at TT and 440.1 ps at FF on all eight ports, with or without a
+switch. Since the bound equals half a period exactly, no netlist with such a
+path can meet it. The mux itself adds no shorter phase around a switch, as
+the rate-switch simulations with SDF at SS and FF show (429.2 and 440.2 ps
+around the switch and in the steady clock alike). The lane flops' shortest
+phase, 421.7 ps at SS, is more than four times the widest minimum pulse width
+that the cell library asks of them (97.1 ps). The target is not relaxed: it
+waits for the specification to say how the bound applies to the clock's own
+duty cycle (run ``rate_switch_phase``).
+
 The cclk tree feeds the column and the eight port pins from the north edge.
 Inside a hardened port the cclk latency from its pin to its registers is fixed,
 so the top balances each port pin against that internal latency. We plan about

@@ -17,7 +17,7 @@ TOP_SIGNOFF_THREADS ?= 12
 RTL_CHECKS := check-four-state-fails check-mutant-proofs
 LAYOUT_CHECKS := own-checks check-floorplan check-floorplan-top check-bumps check-gds-merge check-gds-merge-fails \
   check-scan-shift-port check-scan-shift-top rate-switch hold-buffers
-JUDGED_CHECKS := flat-timing
+JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails
 
 # $(1) step, $(2) make goals run one after another in a serial make
 define signoff_step
@@ -77,7 +77,7 @@ step-top-signoff: step-port-signoff step-top-layout
 step-layout-checks: step-top-layout
 	$(call signoff_step,layout-checks,$(LAYOUT_CHECKS))
 
-# Flat timing reads both sign-off runs' parasitics and reference pins
+# Flat timing and the clock duty read both sign-off runs' parasitics
 step-judged-checks: step-top-signoff
 	$(call signoff_step,judged-checks,$(JUDGED_CHECKS))
 
