@@ -671,8 +671,10 @@ by the fabric, is timed as an hclk input with the 2.0 ns budget of the AHB
 pins, and is used without a synchronizer so that the first transfer after its
 release is taken. What each reset does alone, and how the asynchronous FIFO
 behaves when one of its sides is reset, is specified in *DALKEY-SSR interface*,
-section "Resets", and the bench run ``resets`` asserts each one alone in
-mid-traffic and makes an access in the first cycle after it ends.
+section "Resets". The bench run ``resets`` starts from the simulator's unknown
+state with the 12 ns power-up reset of all three pins together, then asserts
+each one alone in mid-traffic, and makes an access in the first cycle after
+every reset ends.
 
 The lane soft reset of a port (CONTROL bit 1) does for one port what
 ``rst_lane_n`` does for all eight, It is the first step of a rate switch, and

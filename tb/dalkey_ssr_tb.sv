@@ -165,13 +165,15 @@ module dalkey_ssr_tb;
     end
   end
 
-  // hclk and tclk may pause during long waits on the orbit
+  // hclk and tclk may pause during long waits on the orbit. The resets run
+  // starts hclk so that it rises at 12 ns, the end of its power-up reset.
   bit          slow_clocks_paused = 0;
+  realtime     hclk_start = 1.3;
 
   initial begin : hclk_source
     hclk = 0;
     wait (clocks_go);
-    #1.3;
+    #(hclk_start);
     forever begin
       #2.0;
       if (slow_clocks_paused && !hclk) begin
@@ -562,18 +564,48 @@ module dalkey_ssr_tb;
   always @(negedge cclk) begin
     monitor_sector(0, sector0_valid, sector0_last, sector0_slot, sector0_data);
     monitor_sector(1, sector1_valid, sector1_last, sector1_slot, sector1_data);
+    if (monitor_on && cycle >= 4
+        && $isunknown({sector0_valid, sector0_last, sector0_slot, sector0_data,
+                       sector1_valid, sector1_last, sector1_slot, sector1_data})) begin
+      fail("a sector output is unknown");
+    end
+  end
+
+  // Sector outputs during the power-up reset, from the fourth cclk edge
+  bit power_up_watch = 0;
+
+  always @(negedge cclk) begin
+    if (power_up_watch && cycle >= 4) begin
+      if ({sector0_valid, sector0_last, sector0_slot, sector0_data} !== '0
+          || {sector1_valid, sector1_last, sector1_slot, sector1_data} !== '0) begin
+        fail($sformatf("sector outputs after power-up: valid %b %b, last %b %b, slot %h %h, data %h %h",
+                       sector0_valid, sector1_valid, sector0_last, sector1_last, sector0_slot, sector1_slot,
+                       sector0_data, sector1_data));
+      end
+    end
   end
 
   // AHB slave while hresetn is low, from the first edge that samples it
   logic hresetn_sampled;
+  bit   hresetn_seen_low = 0;
 
   always @(posedge hclk) begin
     hresetn_sampled <= hresetn;
+    if (hresetn === 1'b0) begin
+      hresetn_seen_low <= 1;
+    end
   end
 
   always @(negedge hclk) begin
     if (monitor_on && !hresetn && !hresetn_sampled && (!hreadyout || hresp)) begin
       fail("hreadyout must be 1 and hresp 0 while hresetn is low");
+    end
+    if (power_up_watch && hresetn === 1'b0 && hresetn_sampled === 1'b0
+        && {hreadyout, hresp, hrdata} !== {1'b1, 1'b0, 32'h0}) begin
+      fail($sformatf("in the power-up reset: hreadyout %b, hresp %b, hrdata %h", hreadyout, hresp, hrdata));
+    end
+    if (monitor_on && hresetn_seen_low && $isunknown({hreadyout, hresp, hrdata})) begin
+      fail("an AHB output is unknown");
     end
   end
 
@@ -916,7 +948,7 @@ module dalkey_ssr_tb;
   endtask
 
   // Start of every run
-  task automatic bring_up();
+  function automatic void draw_lane_constants();
     for (int i = 0; i < ALL_LANES; i++) begin
       logic [11:0] phi0;
       logic [7:0]  pitch;
@@ -927,6 +959,10 @@ module dalkey_ssr_tb;
       lane_const0[i] = {8'd0, pitch, 4'd0, phi0};
       lane_const1[i] = program_const1 ? {16'd0, z0, 1'b0, 7'(i)} : 32'd0;
     end
+  endfunction
+
+  task automatic bring_up();
+    draw_lane_constants();
     repeat (12) @(negedge hclk);
     hresetn = 1;
     @(negedge cclk);
@@ -937,6 +973,66 @@ module dalkey_ssr_tb;
     lane_clocks_paused = 1;
     wait_core_ready();
     expect_read(ID_ADDRESS, ID_VALUE);
+  endtask
+
+  // Start of the resets run: all three resets low from time 0 for the
+  // shortest time allowed and released together on an hclk edge, then a write
+  // in the first cycle after it
+  localparam realtime SHORTEST_RESET_NS = 12.0;
+  localparam logic [31:0] REFUSED_ORBIT_OFFSET = 32'h0000_0123;
+
+  task automatic expect_bus(string phase, logic ready, logic response);
+    if ({hreadyout, hresp, hrdata} !== {ready, response, 32'h0}) begin
+      fail($sformatf("%s: hreadyout %b, hresp %b, hrdata %h, expected %b, %b and 0", phase, hreadyout, hresp,
+                     hrdata, ready, response));
+    end
+  endtask
+
+  task automatic power_up();
+    power_up_watch = 1;
+    draw_lane_constants();
+    while ($realtime < SHORTEST_RESET_NS) begin
+      @(posedge hclk);
+    end
+    if ($realtime != SHORTEST_RESET_NS) begin
+      fail($sformatf("power-up reset released at %0.3f ns", $realtime));
+    end
+    hresetn <= 1;
+    rst_core_n <= 1;
+    rst_lane_n <= 1;
+
+    // The bridge still sees the core in reset, so the write ends with ERROR at
+    // once, with hrdata at 0 in every cycle because it is not a read
+    @(negedge hclk);
+    expect_bus("address phase after the power-up reset", 1, 0);
+    access_start = cycle;
+    hsel = 1;
+    haddr = ORBIT_OFFSET_ADDRESS;
+    htrans = 2'b10;
+    hwrite = 1;
+    hsize = 3'b010;
+    @(negedge hclk);
+    hsel = 0;
+    htrans = 2'b00;
+    hwrite = 0;
+    haddr = 16'h0000;
+    hwdata = REFUSED_ORBIT_OFFSET;
+    expect_bus("first cycle of the write after the power-up reset", 0, 1);
+    @(negedge hclk);
+    expect_bus("second cycle of the write after the power-up reset", 1, 1);
+    @(negedge hclk);
+    expect_bus("cycle after the write after the power-up reset", 1, 0);
+    access_end = cycle;
+    access_count++;
+    access_cycles += access_end - access_start;
+
+    // Bring-up as in the other runs; the refused write has left no trace
+    wait_cycles(12);
+    lane_clocks_paused = 1;
+    wait_core_ready();
+    expect_read(ID_ADDRESS, ID_VALUE);
+    expect_read(ORBIT_OFFSET_ADDRESS, 32'h0);
+    power_up_watch = 0;
   endtask
 
   task automatic configure_all();
@@ -972,7 +1068,7 @@ module dalkey_ssr_tb;
     int i;
     clocks_go = 0;
     monitor_on = 0;
-    core_reset_cycle = -100;
+    core_reset_cycle = 0;
     figure_tracking = 0;
     program_const1 = 0;
     read_drops = 0;
@@ -1078,6 +1174,9 @@ module dalkey_ssr_tb;
       full_source[5] = 5;
       half_source[5] = 5;
     end
+    if (test_name == "resets") begin
+      hclk_start = 2.0;
+    end
 
     fork
       begin
@@ -1089,7 +1188,9 @@ module dalkey_ssr_tb;
     join_none
 
     clocks_go = 1;
-    #20;
+    if (test_name != "resets") begin
+      #20;
+    end
     monitor_on = 1;
 
     $display("test %s, seed %0d", test_name, seed);

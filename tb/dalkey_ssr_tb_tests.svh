@@ -81,7 +81,8 @@
              first, last, model.figure_min);
   endtask
 
-  // Each reset alone in mid-traffic, with an access right after it
+  // The shortest power-up reset, then each reset alone in mid-traffic, with an
+  // access right after each
   task automatic test_resets();
     longint start;
     longint stop;
@@ -91,7 +92,7 @@
     int waits;
     bit aligned;
     int crossing;
-    bring_up();
+    power_up();
     configure_all();
     align_now();
     light_traffic();
