@@ -32,6 +32,9 @@ EQUIV_FAILED := "eqcheck exit [1-5] "
 # Own benches: $(1) file list, $(2) top module, $(3) seed. Exits non-zero on $error, $fatal or a failed assertion.
 SIM_BENCH = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/100fs
 
+# Random two-state start of one module, added to SIM_BENCH: $(1) seed, $(2) module
+SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
+
 # SDF on own benches: $(1) min or max, $(2) instance path, $(3) SDF file. SIM_SDF_BENCH takes SIM_BENCH's
 # arguments and the SIM_SDF options as $(4). A wire that ends at an annotated instance's own output pin takes
 # its delay there.
