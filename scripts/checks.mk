@@ -1,12 +1,13 @@
 # Own checks of the targets that sign-off does not measure: clock insertion and skew, the SLVT share, a
-# four-state simulation after reset and the rate switch under traffic. Each has a target that must fail on
-# a broken input from tests/cases/.
+# four-state simulation after reset, the shortest power-up reset and the rate switch under traffic. Each
+# has a target that must fail on a broken input from tests/cases/.
 CHECKS := $(BUILD)/checks
 CHECK_CORNERS ?= SS TT FF
 
 .PHONY: own-checks own-checks-fail
-own-checks: check-clock-targets check-clock-targets-top check-vt-share check-four-state check-rate-switch
-own-checks-fail: check-clock-targets-fails check-vt-share-fails check-four-state-fails check-rate-switch-fails
+own-checks: check-clock-targets check-clock-targets-top check-vt-share check-four-state check-power-up check-rate-switch
+own-checks-fail: check-clock-targets-fails check-vt-share-fails check-four-state-fails check-power-up-fails \
+  check-rate-switch-fails
 
 # Expects the command in $(1) to fail, and its report $(3) to hold a line matching $(2)
 define expect_failure
@@ -116,6 +117,44 @@ define bench_run
 	  grep -E "$(3) (PASS|FAIL)" $(1)/run.log || tail -20 $(1)/run.log; \
 	  [ $$status -eq 0 ] && grep -q "^$(3) PASS" $(1)/run.log
 endef
+
+# Power-up run: the bench's resets run, which starts with the shortest power-up reset, from an unknown
+# start and from random two-state starts of the design
+POWER_UP := $(CHECKS)/power_up
+POWER_UP_BROKEN := $(CHECKS)/power_up_broken
+POWER_UP_SEEDS ?= 1 2 3 4 5 6 7 8
+
+define power_up_run
+	(cd $(1) && rm -f run.log && $(call SIM_BENCH,files.f,dalkey_ssr_tb,$(SIM_SEED)) $(2) > run.log 2>&1); \
+	  status=$$?; echo "$(notdir $(1)): $$(grep -E '^BENCH (PASS|FAIL)' $(1)/run.log || echo 'no verdict')"; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(1)/run.log
+endef
+
+.PHONY: check-power-up check-power-up-fails
+check-power-up:
+	test -n '$(value SIM_BENCH)' && test -n '$(value SIM_RANDOM_START)' \
+	  || { echo "the tool include defines no SIM_BENCH or SIM_RANDOM_START"; exit 1; }
+	mkdir -p $(POWER_UP)/unknown $(addprefix $(POWER_UP)/random_,$(POWER_UP_SEEDS))
+	sh tests/power_up/file_list.sh > $(POWER_UP)/unknown/files.f
+	status=0; \
+	$(call power_up_run,$(POWER_UP)/unknown,) || status=1; \
+	for seed in $(POWER_UP_SEEDS); do \
+	  cp $(POWER_UP)/unknown/files.f $(POWER_UP)/random_$$seed/files.f; \
+	  $(call power_up_run,$(POWER_UP)/random_$$seed,$(call SIM_RANDOM_START,$$seed,dalkey_ssr)) || status=1; \
+	done; \
+	exit $$status
+
+# The bridge takes an access while it sees the core in reset: the write right after the power-up reset
+# must fail on its first data-phase cycle. The bench reports its errors as text, not through $error, so
+# the run passes only on its PASS line.
+check-power-up-fails:
+	mkdir -p $(POWER_UP_BROKEN)
+	sed -f tests/cases/bridge_takes_access_in_core_reset.sed rtl/ssr_reg_bridge.sv > $(POWER_UP_BROKEN)/ssr_reg_bridge.sv
+	! cmp -s rtl/ssr_reg_bridge.sv $(POWER_UP_BROKEN)/ssr_reg_bridge.sv
+	sh tests/power_up/file_list.sh rtl/ssr_reg_bridge.sv=$(POWER_UP_BROKEN)/ssr_reg_bridge.sv > $(POWER_UP_BROKEN)/files.f
+	test -n '$(value SIM_BENCH)' || { echo "the tool include defines no SIM_BENCH"; exit 1; }
+	$(call expect_failure,$(call bench_command,$(POWER_UP_BROKEN),dalkey_ssr_tb) \
+	  && grep -q "^BENCH PASS" $(POWER_UP_BROKEN)/run.log,first cycle of the write after the power-up reset,$(POWER_UP_BROKEN)/run.log)
 
 # Four-state run: no top output unknown once the resets have acted
 FOUR_STATE := $(CHECKS)/four_state
