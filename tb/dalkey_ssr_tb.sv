@@ -585,7 +585,8 @@ module dalkey_ssr_tb;
     end
   end
 
-  // AHB slave while hresetn is low, from the first edge that samples it
+  // AHB slave while hresetn is low, from the first edge that samples it. Netlist runs start hclk and
+  // hresetn_sampled at random values, so a falling hclk at time 0 must not count.
   logic hresetn_sampled;
   bit   hresetn_seen_low = 0;
 
@@ -597,10 +598,10 @@ module dalkey_ssr_tb;
   end
 
   always @(negedge hclk) begin
-    if (monitor_on && !hresetn && !hresetn_sampled && (!hreadyout || hresp)) begin
+    if (monitor_on && hresetn_seen_low && !hresetn && !hresetn_sampled && (!hreadyout || hresp)) begin
       fail("hreadyout must be 1 and hresp 0 while hresetn is low");
     end
-    if (power_up_watch && hresetn === 1'b0 && hresetn_sampled === 1'b0
+    if (power_up_watch && hresetn_seen_low && hresetn === 1'b0 && hresetn_sampled === 1'b0
         && {hreadyout, hresp, hrdata} !== {1'b1, 1'b0, 32'h0}) begin
       fail($sformatf("in the power-up reset: hreadyout %b, hresp %b, hrdata %h", hreadyout, hresp, hrdata));
     end
