@@ -1,49 +1,7 @@
 # The top's pin arcs timed flat, in the terms of its timing model: for each pin, clock and kind in
 # PINS_ARCS, the input's setup or hold requirement, or the output's late or early clock-to-output time,
 # with the input and output delays at 0 from the clock's source and no clock uncertainty
-set mode $::env(FLAT_MODE)
-
-foreach lib $::env(FLAT_LIBS) {
-  read_liberty $lib
-}
-read_verilog $::env(FLAT_PORT_NETLIST)
-read_verilog $::env(FLAT_TOP_NETLIST)
-if { ![link_design -hier -no_black_boxes dalkey_ssr] } {
-  puts "Pin arcs FAIL: the netlists do not link"
-  exit 1
-}
-set port_names [lmap port [get_cells -filter "ref_name == ssr_port" *] { get_full_name $port }]
-
-proc read_parasitics { } {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach port $::port_names {
-    read_spef -path $port $::env(FLAT_PORT_SPEF)
-  }
-}
-read_parasitics
-
-# The model's constraints: the mode's, without drivers and pin delays
-set ::clock_tree_built 1
-read_sdc $::env(FLAT_SDC)
-read_parasitics
-
-# Rate mux, as in the flat run
-set held { full { lclk_half tclk } half { lclk_full tclk } shift { lclk_full lclk_half } }
-foreach port $port_names {
-  foreach pin [dict get $held $mode] {
-    unset_case_analysis [get_pins $port/$pin]
-  }
-  switch $mode {
-    full {
-      set_case_analysis 1 [get_pins $port/u_rate_mux/u_and_full/u_cell/B]
-      set_case_analysis 0 [get_pins $port/u_rate_mux/u_and_half/u_cell/B]
-    }
-    half {
-      set_case_analysis 0 [get_pins $port/u_rate_mux/u_and_full/u_cell/B]
-      set_case_analysis 1 [get_pins $port/u_rate_mux/u_and_half/u_cell/B]
-    }
-  }
-}
+source scripts/flat_load.tcl
 
 set_clock_uncertainty 0 [all_clocks]
 

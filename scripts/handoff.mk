@@ -7,8 +7,14 @@ HANDOFF_CORNERS := SS TT FF
 HANDOFF_WORK := $(FLAT)/handoff
 # The output load that the constraints set, at which the models' clock-to-output tables are read
 HANDOFF_LOAD_FF := 10
-# The constraints' on-chip variation, which the timing models leave out of their delays
-HANDOFF_DERATE := 0.05
+# The constraints' on-chip variation. The model writer derates the checks but not the clock-to-output and
+# clock tree arcs, which take these factors after it.
+HANDOFF_EARLY := 0.95
+HANDOFF_LATE := 1.05
+# Largest optimism of a model arc against flat timing, for the interpolation of the output tables
+HANDOFF_TOLERANCE_PS := 1
+# Bounded by a maximum delay from the pin alone, so flat timing has no arc to compare
+HANDOFF_UNCOMPARED := bc0,rst_core_n,rst_lane_n
 
 .PHONY: handoff handoff-inputs handoff-port handoff-top handoff-compare
 
@@ -78,20 +84,27 @@ handoff-port: handoff-inputs
 	  $(HANDOFF)/ssr_port/
 
 # The top's models: one a mode and corner, each in a session with that corner alone, from the mode's
-# constraints without set_driving_cell, which would count the slow library's driver into every arc
-handoff-top: handoff-inputs
+# constraints without set_driving_cell, which would count the slow library's driver into every arc. The
+# ports are linked in as netlists, because their views carry no derate and the model writer does not
+# derate a partition's own checks.
+handoff-top: handoff-inputs flat-timing-copy
 	$(call handoff_level,dalkey_ssr,$(TOP_RESULTS)/6_final.odb,$(TOP_FINAL),$(TOP_SIGNOFF),$(HANDOFF)/dalkey_ssr/dalkey_ssr.lef,$(SRAM_LIB) $(TOP_PORT)/ssr_port_$$corner.lib)
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    name=dalkey_ssr_$${mode}_$$corner; \
 	    grep -v "^ *set_driving_cell" $(HANDOFF)/dalkey_ssr/$$name.sdc > $(HANDOFF_WORK)/$${name}_model.sdc; \
-	    VIEW_LIBS="$(call corner_libs,$${corner}) $(SRAM_LIB) $(TOP_PORT)/ssr_port_$$corner.lib" \
-	    VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(HANDOFF)/dalkey_ssr/dalkey_ssr_$$corner.spef \
-	    VIEW_SDC=$(HANDOFF_WORK)/$${name}_model.sdc VIEW_NAME=$$name VIEW_LIB=$(HANDOFF)/dalkey_ssr/$$name.lib \
-	    VIEW_LEF= $(PNR_RUN) flow/scripts/write_views.tcl > $(HANDOFF_WORK)/$${name}_model.log 2>&1 \
-	      || { tail $(HANDOFF_WORK)/$${name}_model.log; exit 1; }; \
+	    $(call handoff_model,$${mode},$${corner},$(HANDOFF_WORK)/$${name}_model.sdc,$$name,$(HANDOFF_WORK)/$${name}_raw.lib) \
+	      || { tail $(HANDOFF_WORK)/$${name}_raw.log; exit 1; }; \
+	    $(PYTHON) scripts/model_pins.py derate $(HANDOFF_WORK)/$${name}_raw.lib $(HANDOFF_EARLY) $(HANDOFF_LATE) \
+	      $(HANDOFF)/dalkey_ssr/$$name.lib || exit 1; \
 	  done; \
 	done
+
+# One block model written flat: $(1) mode, $(2) corner, $(3) constraints, $(4) library name, $(5) output
+handoff_model = FLAT_MODE=$(1) FLAT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" \
+  FLAT_PORT_NETLIST=$(FLAT_INPUTS)/ssr_port/final.v FLAT_PORT_SPEF=$(FLAT_INPUTS)/ssr_port/$(2).spef \
+  FLAT_TOP_NETLIST=$(FLAT_INPUTS)/dalkey_ssr/final.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/dalkey_ssr/$(2).spef \
+  FLAT_SDC=$(3) MODEL_NAME=$(4) MODEL_LIB=$(5) $(PNR_RUN) scripts/flat_model.tcl > $(5:.lib=).log 2>&1
 
 # The models against flat timing at the top's pins, each mode and corner, with the flat run's netlists and
 # parasitics. Both sides see ideal edges at the pins and the constraints' output load.
@@ -100,21 +113,45 @@ handoff-compare: handoff-top flat-timing-copy
 	for mode in $(HANDOFF_MODES); do \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    name=dalkey_ssr_$${mode}_$$corner; \
-	    $(PYTHON) scripts/model_pins.py arcs $(HANDOFF)/dalkey_ssr/$$name.lib $(HANDOFF_LOAD_FF) \
-	      > $(HANDOFF_WORK)/$${name}_arcs.txt || exit 1; \
-	    grep -v "^ *set_\(driving_cell\|input_delay\|output_delay\)" $(HANDOFF)/dalkey_ssr/$$name.sdc \
-	      > $(HANDOFF_WORK)/$${name}_flat.sdc; \
-	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_LIBS="$(call corner_libs,$${corner}) $(SRAM_LIB)" \
-	    FLAT_PORT_NETLIST=$(FLAT_INPUTS)/ssr_port/final.v FLAT_PORT_SPEF=$(FLAT_INPUTS)/ssr_port/$$corner.spef \
-	    FLAT_TOP_NETLIST=$(FLAT_INPUTS)/dalkey_ssr/final.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/dalkey_ssr/$$corner.spef \
-	    FLAT_SDC=$(HANDOFF_WORK)/$${name}_flat.sdc PINS_ARCS=$(HANDOFF_WORK)/$${name}_arcs.txt \
-	    PINS_OUT=$(HANDOFF_WORK)/$${name}_flat.txt $(PNR_RUN) scripts/flat_pins.tcl \
-	      > $(HANDOFF_WORK)/$${name}_flat.log 2>&1 || { tail $(HANDOFF_WORK)/$${name}_flat.log; exit 1; }; \
-	    grep "^Pin arcs" $(HANDOFF_WORK)/$${name}_flat.log || exit 1; \
+	    $(call handoff_flat_arcs,$${mode},$${corner},$(HANDOFF)/dalkey_ssr/$$name.lib,$(HANDOFF)/dalkey_ssr/$$name.sdc,$(HANDOFF_WORK)/$${name}) \
+	      || exit 1; \
 	    runs="$$runs $$mode+$$corner:$(HANDOFF_WORK)/$${name}_arcs.txt:$(HANDOFF_WORK)/$${name}_flat.txt"; \
 	  done; \
 	done; \
-	$(PYTHON) scripts/model_pins.py compare $(HANDOFF)/dalkey_ssr/model_against_flat.rst $(HANDOFF_DERATE) $$runs
+	$(PYTHON) scripts/model_pins.py compare $(HANDOFF)/dalkey_ssr/model_against_flat.rst $(HANDOFF_TOLERANCE_PS) \
+	  $(HANDOFF_UNCOMPARED) $$runs
+
+# A model's arcs and the same arcs timed flat: $(1) mode, $(2) corner, $(3) model, $(4) the mode's standalone
+# SDC, $(5) output name without its ending
+define handoff_flat_arcs
+$(PYTHON) scripts/model_pins.py arcs $(3) $(HANDOFF_LOAD_FF) > $(5)_arcs.txt \
+  && grep -v "^ *set_\(driving_cell\|input_delay\|output_delay\)" $(4) > $(5)_flat.sdc \
+  && { FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(call corner_libs,$(2)) $(SRAM_LIB)" \
+    FLAT_PORT_NETLIST=$(FLAT_INPUTS)/ssr_port/final.v FLAT_PORT_SPEF=$(FLAT_INPUTS)/ssr_port/$(2).spef \
+    FLAT_TOP_NETLIST=$(FLAT_INPUTS)/dalkey_ssr/final.v FLAT_TOP_SPEF=$(FLAT_INPUTS)/dalkey_ssr/$(2).spef \
+    FLAT_SDC=$(5)_flat.sdc PINS_ARCS=$(5)_arcs.txt PINS_OUT=$(5)_flat.txt $(PNR_RUN) scripts/flat_pins.tcl \
+    > $(5)_flat.log 2>&1 || { tail $(5)_flat.log; false; }; } \
+  && grep "^Pin arcs" $(5)_flat.log
+endef
+
+# Models without the derate must fail the comparison: the top's model as it was written before, from the
+# routed top with the ports' views, and the flat model before its delay arcs are derated. Both at full FF.
+HANDOFF_BROKEN := $(HANDOFF_WORK)/broken
+.PHONY: handoff-compare-fails
+handoff-compare-fails:
+	mkdir -p $(HANDOFF_BROKEN)
+	VIEW_LIBS="$(call corner_libs,FF) $(SRAM_LIB) $(TOP_PORT)/ssr_port_FF.lib" VIEW_DB=$(TOP_RESULTS)/6_final.odb \
+	VIEW_SPEF=$(HANDOFF)/dalkey_ssr/dalkey_ssr_FF.spef VIEW_SDC=$(HANDOFF_WORK)/dalkey_ssr_full_FF_model.sdc \
+	VIEW_NAME=dalkey_ssr_full_FF VIEW_LIB=$(HANDOFF_BROKEN)/views_full_FF.lib VIEW_LEF= \
+	  $(PNR_RUN) flow/scripts/write_views.tcl > $(HANDOFF_BROKEN)/views_full_FF.log 2>&1
+	$(call handoff_flat_arcs,full,FF,$(HANDOFF_BROKEN)/views_full_FF.lib,$(HANDOFF)/dalkey_ssr/dalkey_ssr_full_FF.sdc,$(HANDOFF_BROKEN)/views_full_FF)
+	$(call expect_failure,$(PYTHON) scripts/model_pins.py compare $(HANDOFF_BROKEN)/views_full_FF.rst \
+	  $(HANDOFF_TOLERANCE_PS) $(HANDOFF_UNCOMPARED) full+FF:$(HANDOFF_BROKEN)/views_full_FF_arcs.txt:$(HANDOFF_BROKEN)/views_full_FF_flat.txt \
+	  > $(HANDOFF_BROKEN)/views_full_FF.txt 2>&1,FAIL full FF: input setup,$(HANDOFF_BROKEN)/views_full_FF.txt)
+	$(call handoff_flat_arcs,full,FF,$(HANDOFF_WORK)/dalkey_ssr_full_FF_raw.lib,$(HANDOFF)/dalkey_ssr/dalkey_ssr_full_FF.sdc,$(HANDOFF_BROKEN)/raw_full_FF)
+	$(call expect_failure,$(PYTHON) scripts/model_pins.py compare $(HANDOFF_BROKEN)/raw_full_FF.rst \
+	  $(HANDOFF_TOLERANCE_PS) $(HANDOFF_UNCOMPARED) full+FF:$(HANDOFF_BROKEN)/raw_full_FF_arcs.txt:$(HANDOFF_BROKEN)/raw_full_FF_flat.txt \
+	  > $(HANDOFF_BROKEN)/raw_full_FF.txt 2>&1,FAIL full FF: output late,$(HANDOFF_BROKEN)/raw_full_FF.txt)
 
 # The same check must find one budget changed: 4000 ps outside the block at the test inputs cut to 3999
 .PHONY: handoff-sdc-fails
