@@ -302,9 +302,17 @@ taken.
 
 At power-up the rate muxes start in an unknown state, and they settle on
 ``lclk_full`` only once ``rst_core_n`` has cleared the rate bits. The lane
-domains then take their reset from the mux output. We therefore hold the
-resets well beyond the 12 ns minimum and start the block as the
-benches do, among them the four-state run of run ``own_checks``:
+domains then take their reset from the mux output. The shortest power-up
+reset, all three pins low together for 12 ns from an unknown state and
+released on one hclk edge, is simulated by the bench run ``resets``, with an
+access in the first cycle after it (which ends with ERROR and has no effect)
+and traffic afterwards. ``make check-power-up`` repeats that run from an
+unknown four-state start and from eight random two-state starts. In the worst
+start state a rate mux gives its first full-rate edge only about 10.5 ns after
+power-up, so a 12 ns reset leaves the lane domain two edges; this is an
+estimate from the mux's synchronizers, not a simulated case. We therefore
+recommend holding the resets well beyond the minimum and starting the block as
+the other bench runs do:
 
 #. Start cclk, hclk and both word clocks of every port, with ``test_mode``
    and ``scan_en`` at 0.
