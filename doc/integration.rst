@@ -557,9 +557,9 @@ cell by cell.
      - copies of the port's views, the same the top was built on
    * - ``dalkey_ssr_MODE_CORNER.lib``, MODE = full, half, shift
      - the top's timing models, one a mode and corner
-     - written in a session of that corner alone, from the top's routed
-       database, sign-off's parasitics, the port's model of that corner and
-       the mode's constraints without their drivers
+     - written in a session of that corner alone, from sign-off's netlists
+       and parasitics of both levels with the ports linked in as netlists,
+       and the mode's constraints without their drivers
    * - ``LEVEL.v``, ``LEVEL_supplies.v``
      - the final netlist without and with supply pins
      - written from the routed database. The first leaves out the cells that
@@ -577,15 +577,42 @@ cell by cell.
    * - ``dalkey_ssr/model_against_flat.rst``
      - the top's timing models against flat timing at the top's pins, each
        mode and corner
-     - the same arcs timed flat, with the ports as routed netlists
+     - the same arcs timed flat, with the ports as routed netlists. No arc
+       may be optimistic by more than the tolerance given there.
 
-The top's timing models leave out the constraints' 5% on-chip variation, so
-they are optimistic against flat timing. The chip applies its own 5% derate to
-the models' delay arcs, and adds the setup and hold margin at the top's inputs
-that ``model_against_flat.rst`` shows, until the models carry the derate (run
-``handoff``). The models also give ``bc0``, ``rst_core_n`` and ``rst_lane_n``
-setup arcs, which the chip replaces with a maximum delay of 891 ps from each
-pin.
+Reading the top's models
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each top model carries the constraints' 5% on-chip variation (0.95 early and
+1.05 late). Its setup checks count late data against an early clock, and its
+hold checks early data against a late clock. Every clock-to-output time comes as two arcs from the clock pin, a late one for
+maximum delay and an early one, marked ``sdf_cond : "1'b1"``, for minimum
+delay. In the same way ``max_clock_tree_path`` is late and
+``min_clock_tree_path`` early. The chip reads the one model of a mode and
+corner for both minimum and maximum timing (``read_liberty`` without ``-min``
+or ``-max``), and the timer then takes the late arc for setup and the early
+one for hold. The chip's own delay derate must leave the block out, or the
+variation is counted twice::
+
+   set_timing_derate -early -cell_delay 1.0 [get_lib_cells */dalkey_ssr]
+   set_timing_derate -late -cell_delay 1.0 [get_lib_cells */dalkey_ssr]
+
+The chip's wires up to the block's pins keep the chip's derate. Note that the
+clock-to-output times include the block's clock insertion. With propagated
+clocks at the chip the timer counts them in full, and with ideal clocks it
+takes the model's clock tree arcs back off them.
+
+``model_against_flat.rst`` compares every setup, hold and clock-to-output arc
+of the nine models with flat timing of the routed top at ideal edges and
+10 fF. No arc may be optimistic by more than 1 ps, which covers the timer's
+straight-line interpolation of the output tables between their load points.
+The figures are in *Hand-off views of both levels*, section "Timing models
+against flat timing".
+
+The models also give ``bc0``, ``rst_core_n`` and ``rst_lane_n`` setup arcs
+against cclk. These inputs are asynchronous, and the chip replaces the arcs
+with a maximum delay of 891 ps from each pin, which the comparison does not
+cover.
 
 Open items
 ----------

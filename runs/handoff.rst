@@ -50,9 +50,11 @@ Views
    * - ``dalkey_ssr_MODE_CORNER.lib``
      - the top's timing model, one for each mode and corner (cell
        ``dalkey_ssr``)
-     - ``write_timing_model`` in a session with that corner's libraries, the
-       port's model of that corner, sign-off's parasitics and the mode's
-       constraints without ``set_driving_cell``, as for the port's views
+     - ``write_timing_model`` in a session with that corner's libraries,
+       sign-off's netlists and parasitics of both levels (the ports linked
+       in as netlists) and the mode's constraints without
+       ``set_driving_cell``; the clock-to-output and clock tree arcs are then
+       derated by 0.95 early and 1.05 late
    * - ``LEVEL.v``, ``LEVEL_supplies.v``
      - the final netlist without and with supply pins
      - ``write_verilog`` on the routed database; the first leaves out the
@@ -89,69 +91,120 @@ compares them with flat timing at the top's pins (the ports as netlists, as
 in ``make flat-timing``). For each pin, clock and arc in a model it times the
 same arc flat with the pin delays at 0 from the clock's source, no clock
 uncertainty, no driver and the constraints' 10 fF load, and reads the model's
-tables at ideal edges and 10 fF. The figures are the input's setup or hold
-requirement and the output's late or early clock-to-output time. A positive
-difference is pessimism in the model.
+tables at ideal edges and at 10 fF plus the output's own capacitance, which
+the timer adds. The figures are the input's setup or hold requirement and the
+output's late or early clock-to-output time. A positive difference is
+pessimism in the model. ``make handoff`` fails if any arc is optimistic by
+more than 1 ps.
 
-.. list-table:: Model against flat, ps, range over the pins (each row about 1,690 arcs)
+The first models were written from the routed top with the ports' Liberty
+views and were optimistic by up to 46.9 ps in input setup at SS. We found two
+causes. The model writer applies the constraints' ``set_timing_derate`` to the
+setup and hold checks it writes, but not to its clock-to-output and clock tree
+arcs (a 50% derate left those unchanged). And a port read as Liberty brings
+its setup and hold at its pins as cell checks, which no delay derate reaches,
+so the lane inputs lost 5% of the data and clock paths inside the port. The
+models are now written with the ports linked in as netlists, as flat timing
+sees them, and ``scripts/model_pins.py derate`` scales the clock-to-output and
+clock tree tables by 1.05 (late arcs) and 0.95 (early arcs, those with an
+``sdf_cond``). Transition tables and checks are left as written. No path
+from an SRAM reaches an output (``find_timing_paths`` in full mode at FF), so
+the SRAMs' wider derate (0.90 and 1.10) needs no share in the output arcs.
+
+The comparison first read the output tables at 10 fF alone and showed the
+derated clock-to-output times up to 5.0 ps short of flat at SS. The timer
+adds the output pin's own capacitance to the load (4.9 fF at
+``scan_out[16]``), which a test netlist around the full FF model confirmed
+(357.94 ps late, 306.67 ps early at 10 fF). Read that way the outputs agree
+within a ps.
+
+.. list-table:: Worst arc against flat, ps (negative is optimistic)
    :header-rows: 1
 
    * - Mode, corner
-     - Input setup
-     - Input hold
-     - Output, late
-     - Output, early
-     - Outputs, 5% derate
+     - Before: input setup
+     - Before: input hold
+     - Before: output late
+     - Before: output early
+     - After: worst arc
    * - full SS
-     - -46.9 to +0.1
-     - -43.3 to 0.0
-     - -39.2 to -12.9
-     - -36.3 to -10.4
-     - -6.3 to +6.5
+     - -46.9
+     - -43.1
+     - -34.5
+     - -35.6
+     - -0.03
+   * - full TT
+     - -31.0
+     - -29.9
+     - -25.0
+     - -25.8
+     - -0.02
    * - full FF
-     - -22.6 to +0.1
-     - -22.1 to 0.0
-     - -22.1 to -6.6
-     - -20.4 to -5.5
-     - -3.3 to +3.8
+     - -22.6
+     - -22.1
+     - -20.1
+     - -20.4
+     - -0.02
    * - half SS
-     - -46.9 to +0.1
-     - -42.9 to 0.0
-     - -39.2 to -12.9
-     - -36.3 to -10.4
-     - -6.3 to +6.9
+     - -46.9
+     - -42.7
+     - -34.5
+     - -35.6
+     - -0.03
+   * - half TT
+     - -31.0
+     - -29.7
+     - -25.0
+     - -25.7
+     - -0.02
+   * - half FF
+     - -22.5
+     - -21.9
+     - -20.1
+     - -20.4
+     - -0.02
    * - shift SS
-     - -44.7 to +0.1
-     - -42.9 to 0.0
-     - -43.8 to -29.7
-     - -42.6 to -24.1
-     - -5.9 to +5.6
+     - -44.7
+     - -42.7
+     - -39.7
+     - -42.3
+     - -0.03
+   * - shift TT
+     - -29.4
+     - -29.7
+     - -29.9
+     - -31.2
+     - -0.02
    * - shift FF
-     - -21.3 to +0.1
-     - -22.0 to 0.0
-     - -25.4 to -17.0
-     - -24.6 to -14.6
-     - -3.4 to +3.8
+     - -21.3
+     - -21.9
+     - -24.5
+     - -25.1
+     - -0.02
 
-The full table of all nine modes and corners is written to
-``dalkey_ssr/model_against_flat.rst``. The models are optimistic by up to
-46.9 ps, because the model writer leaves out the constraints' on-chip
-variation (``set_timing_derate`` of 0.95 and 1.05). Flat, the late
-clock-to-output times are 4 to 6% longer and the early ones 4 to 5% shorter
-than the models give. With the chip's own 5% derate on the model's delay arcs,
-the outputs agree within 6.9 ps. That derate does not reach the model's setup
-and hold checks, which fall short by 5% of the data and clock paths inside the
-block together. Until the models carry the derate, the chip must add 46.9 ps
-of setup and 43.3 ps of hold at SS (22.6 and 22.1 ps at FF) on the top's
-inputs. By the same reasoning, not measured here, the port's views leave the
-top's own sign-off about 5% light on setup and hold at the port pins, which
-only the flat run covers.
+Both columns come from ``make handoff`` on the layouts of run
+``closure_signoff``, "before" with the models written the old way. The run
+below, on earlier layouts, gave input figures within 0.2 ps of "before".
+After, setup and hold agree with flat within 0.05 ps at every pin, and the
+outputs range from -0.03 to +1.4 ps (the most optimistic one is an early
+``sector1_slot`` output). The full table of all nine modes and corners, with
+the tolerance and its reason, is written to ``dalkey_ssr/model_against_flat.rst``.
+
+``make handoff-compare-fails`` must see the comparison fail twice at full FF:
+on the model written the old way, from the ports' views without the derate,
+and on the flat model before its delay arcs are derated. It failed on both,
+the first among others with::
+
+   Model against flat FAIL full FF: input setup -22.6 ps at lane21_data[7] (lclk_full_2), beyond the 1 ps tolerance
+
+and the second with::
+
+   Model against flat FAIL full FF: output late -20.3 ps at scan_out[0] (lclk_full_0), beyond the 1 ps tolerance
 
 The asynchronous inputs ``bc0``, ``rst_core_n`` and ``rst_lane_n`` have setup
-arcs in the models (the model writer leaves out exceptions with ``-to``), but
-only a ``set_max_delay`` of 891 ps flat. They are not compared (11 arcs in
-``full`` and ``half``, 3 in ``shift``), and the chip must bound them again
-with its own ``set_max_delay`` from the pin.
+arcs in the models, but only a ``set_max_delay`` of 891 ps flat. They are not
+compared (11 arcs in ``full`` and ``half``, 3 in ``shift``), and the chip
+bounds them again with its own ``set_max_delay`` from the pin.
 
 Run
 ---
@@ -174,6 +227,13 @@ files stood down, and gave the same picture.
 The target took 5.3 minutes on 4 threads: the 27 model and flat sessions are
 most of it, at 10 to 25 s each. ``make handoff-sdc-fails`` took 2 s.
 
+The derated models and the figures marked "after" above were made by
+``make handoff THREADS=4`` on the layouts of run ``closure_signoff``, whose
+whole sign-off runs of both levels passed (``sources.txt``). It took
+14 minutes: the nine flat model sessions take about two minutes each and
+the nine flat arc sessions about 40 s. ``make handoff-compare-fails`` took
+1 minute.
+
 .. list-table:: Files of the run
    :header-rows: 1
 
@@ -194,6 +254,16 @@ Not checked
   whole run failed on its record. The hand-off states each run's verdict in
   ``sources.txt`` and is not a sign-off; it must be made again from passing
   whole runs of both levels.
+* The models' minimum period, pulse width and clock tree arcs are not
+  compared with flat timing. The clock tree arcs take the same factors as the
+  clock-to-output arcs, and the writer derates the other two itself.
+* The chip's reading of the models (one file for minimum and maximum, the
+  late and early clock-to-output arcs side by side, the block left out of the
+  chip's derate) was tried in our timer on one model, full FF, at one
+  output. Other timers may treat the parallel arcs with an ``sdf_cond``
+  differently.
+* The port's views stay without a derate, so the top's own sign-off through
+  them is about 5% light at the port pins. Only the flat run covers that.
 * The port's Liberty views were made by ``make port-views`` from the flow's
   ``6_final.spef``, whose wire capacitance is 12.6% above sign-off's
   extraction, while the top's models use sign-off's. They were left as the
