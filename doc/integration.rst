@@ -617,8 +617,17 @@ cover.
 Open items
 ----------
 
-The block is not signed off yet. Every check that is open stands in
-``signoff/pending`` with its figure and cause, and the README, section
-"Status", gives the latest figure of every target of the specification with
-its run. The hand-off views of run ``handoff`` were made from partial sign-off
-runs and are not a sign-off.
+Release 1.0 (commit 08c9d53) is signed off at both levels by one ``make
+signoff`` with the release bars, and the hand-off views come from that run
+(run ``release_1_0``). What stays open is listed in ``signoff/pending`` and in
+the README, section "Open items". For the chip these matter:
+
+* The full-rate word clock's low phase at each port's rate mux is 426.2 ps at
+  SS, under half a period (445.5 ps), because the clock path to the mux is
+  slower on its falling edge. The lane flops ask at most 97.1 ps of pulse
+  width, so their own checks hold with margin, but the specification's bound
+  is not met on the routed design.
+* Flat hold in shift mode at FF is +0.1 ps, inside a port, between its cclk
+  and lane trees. The top's sign-off times the ports by their Liberty views,
+  which carry no derate, and does not see it; only flat timing does.
+* All three corners use one extraction, as the kit gives one set of RC rules.

@@ -22,7 +22,8 @@ Before it writes anything the target checks that the views belong together:
   ``TOP_PORT`` equal ``PORT_VIEWS`` and ``PORT_FINAL``);
 * the top's merged GDS holds the port's layout: the cell ``ssr_port`` and
   every cell below it have the same placements and shapes as the port's own
-  GDS.
+  GDS, every kit cell equals the kit's, and no other cell holds a shape
+  twice.
 
 Views
 -----
