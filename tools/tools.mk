@@ -32,6 +32,9 @@ EQUIV_FAILED := "eqcheck exit [1-5] "
 # Own benches: $(1) file list, $(2) top module, $(3) seed. Exits non-zero on $error, $fatal or a failed assertion.
 SIM_BENCH = $(SIM) sim -f $(1) --top $(2) --seed $(3) --timescale 1ns/100fs
 
+# One simulation thread and one build thread, added to SIM_BENCH where runs follow one another in a sweep
+SIM_ONE_THREAD = --threads 1 --build-threads 1
+
 # Random two-state start of one module, added to SIM_BENCH: $(1) seed, $(2) module
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
