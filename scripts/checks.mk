@@ -7,7 +7,7 @@ CHECK_CORNERS ?= SS TT FF
 .PHONY: own-checks own-checks-fail
 own-checks: check-clock-targets check-clock-targets-top check-vt-share check-four-state check-power-up check-rate-switch
 own-checks-fail: check-clock-targets-fails check-vt-share-fails check-four-state-fails check-power-up-fails \
-  check-rate-switch-fails
+  check-power-up-worst-fails check-rate-switch-fails
 
 # Expects the command in $(1) to fail, and its report $(3) to hold a line matching $(2)
 define expect_failure
@@ -131,7 +131,7 @@ define power_up_run
 endef
 
 .PHONY: check-power-up check-power-up-fails
-check-power-up:
+check-power-up: check-power-up-worst
 	test -n '$(value SIM_BENCH)' && test -n '$(value SIM_RANDOM_START)' \
 	  || { echo "the tool include defines no SIM_BENCH or SIM_RANDOM_START"; exit 1; }
 	mkdir -p $(POWER_UP)/unknown $(addprefix $(POWER_UP)/random_,$(POWER_UP_SEEDS))
@@ -142,6 +142,58 @@ check-power-up:
 	  cp $(POWER_UP)/unknown/files.f $(POWER_UP)/random_$$seed/files.f; \
 	  $(call power_up_run,$(POWER_UP)/random_$$seed,$(call SIM_RANDOM_START,$$seed,dalkey_ssr)) || status=1; \
 	done; \
+	exit $$status
+
+# Worst starts of the rate muxes: each port on its own word clocks, started in one of the mux states and
+# clock phases that tests/power_up/rate_mux_search.py finds slowest to give the lane domain its edges.
+# Passes on the bench's PASS line with every port reporting its lane clock edges.
+POWER_UP_WORST := $(CHECKS)/power_up_worst
+POWER_UP_WORST_BROKEN := $(CHECKS)/power_up_worst_broken
+POWER_UP_SWEEP := $(CHECKS)/power_up_sweep
+POWER_UP_SWEEP_SEEDS ?= $(shell seq 1 100)
+
+worst_files = (sh tests/power_up/file_list.sh $(1); echo "$(abspath tests/power_up/power_up_worst_tb.sv)")
+
+define worst_run
+	(cd $(1) && rm -f run.log && $(call SIM_BENCH,files.f,power_up_worst_tb,$(SIM_SEED)) $(SIM_ONE_THREAD) $(2) \
+	  > run.log 2>&1); status=$$?; \
+	  grep -E "^POWER-UP port|^ERROR|^BENCH (PASS|FAIL)" $(1)/run.log || tail -20 $(1)/run.log; \
+	  [ $$status -eq 0 ] && grep -q "^BENCH PASS" $(1)/run.log && [ $$(grep -c "^POWER-UP port" $(1)/run.log) -eq 8 ]
+endef
+
+.PHONY: check-power-up-worst check-power-up-worst-fails check-power-up-sweep
+check-power-up-worst:
+	test -n '$(value SIM_BENCH)' && test -n '$(value SIM_ONE_THREAD)' \
+	  || { echo "the tool include defines no SIM_BENCH or SIM_ONE_THREAD"; exit 1; }
+	mkdir -p $(POWER_UP_WORST)
+	$(call worst_files) > $(POWER_UP_WORST)/files.f
+	$(call worst_run,$(POWER_UP_WORST),)
+
+# The same run with the power-up reset released at 4 ns, before the first mux output edge of the slowest
+# start: the lane reset synchronizers of those ports see no edge while rst_lane_n is low
+check-power-up-worst-fails:
+	test -n '$(value SIM_BENCH)' && test -n '$(value SIM_ONE_THREAD)' \
+	  || { echo "the tool include defines no SIM_BENCH or SIM_ONE_THREAD"; exit 1; }
+	mkdir -p $(POWER_UP_WORST_BROKEN)
+	sed -f tests/cases/power_up_reset_4ns.sed tb/dalkey_ssr_tb.sv > $(POWER_UP_WORST_BROKEN)/dalkey_ssr_tb.sv
+	! cmp -s tb/dalkey_ssr_tb.sv $(POWER_UP_WORST_BROKEN)/dalkey_ssr_tb.sv
+	$(call worst_files,tb/dalkey_ssr_tb.sv=$(POWER_UP_WORST_BROKEN)/dalkey_ssr_tb.sv) > $(POWER_UP_WORST_BROKEN)/files.f
+	$(call expect_failure,$(call worst_run,$(POWER_UP_WORST_BROKEN),),saw no edge while rst_lane_n was low,$(POWER_UP_WORST_BROKEN)/run.log)
+
+# Random two-state starts of the whole design on the bench's own word clocks, whose phases the bench draws
+# from its +seed, reported per port and summed up as the latest first edges, the fewest edges in reset and
+# the shortest phases at the mux outputs. About 4 s a seed, so it stays out of check-power-up.
+check-power-up-sweep:
+	test -n '$(value SIM_BENCH)' && test -n '$(value SIM_RANDOM_START)' && test -n '$(value SIM_ONE_THREAD)' \
+	  || { echo "the tool include defines no SIM_BENCH, SIM_RANDOM_START or SIM_ONE_THREAD"; exit 1; }
+	mkdir -p $(addprefix $(POWER_UP_SWEEP)/random_,$(POWER_UP_SWEEP_SEEDS))
+	status=0; \
+	for seed in $(POWER_UP_SWEEP_SEEDS); do \
+	  $(call worst_files) > $(POWER_UP_SWEEP)/random_$$seed/files.f; \
+	  { $(call worst_run,$(POWER_UP_SWEEP)/random_$$seed,+start=free +seed=$$seed $(call SIM_RANDOM_START,$$seed,dalkey_ssr)); } \
+	    > $(POWER_UP_SWEEP)/random_$$seed/summary.txt || { cat $(POWER_UP_SWEEP)/random_$$seed/summary.txt; status=1; }; \
+	done; \
+	cat $(POWER_UP_SWEEP)/random_*/summary.txt | awk -f tests/power_up/sweep_summary.awk || status=1; \
 	exit $$status
 
 # The bridge takes an access while it sees the core in reset: the write right after the power-up reset

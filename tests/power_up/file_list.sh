@@ -3,18 +3,23 @@
 set -eu
 cd "$(dirname "$0")/../.."
 
-for file in $(python3 -c 'import json; print(" ".join(json.load(open("designs/dalkey_ssr.json"))["files"]))'); do
-  path=$PWD/$file
-  for pair in "$@"; do
-    if [ "${pair%%=*}" = "$file" ]; then
+swapped() {
+  path=$PWD/$1
+  for pair in $PAIRS; do
+    if [ "${pair%%=*}" = "$1" ]; then
       path=${pair#*=}
     fi
   done
   echo "$path"
+}
+
+PAIRS="$*"
+for file in $(python3 -c 'import json; print(" ".join(json.load(open("designs/dalkey_ssr.json"))["files"]))'); do
+  swapped "$file"
 done
-echo "$PWD/tb/models/asap7_cells.sv"
-echo "$PWD/tb/models/fakeregfile_128x64.sv"
-echo "$PWD/model/ssr_model_pkg.sv"
-echo "$PWD/tb/dalkey_ssr_tb.sv"
+swapped tb/models/asap7_cells.sv
+swapped tb/models/fakeregfile_128x64.sv
+swapped model/ssr_model_pkg.sv
+swapped tb/dalkey_ssr_tb.sv
 echo "-I$PWD/tb"
 echo "+test=resets"
