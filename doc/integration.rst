@@ -307,12 +307,16 @@ reset, all three pins low together for 12 ns from an unknown state and
 released on one hclk edge, is simulated by the bench run ``resets``, with an
 access in the first cycle after it (which ends with ERROR and has no effect)
 and traffic afterwards. ``make check-power-up`` repeats that run from an
-unknown four-state start and from eight random two-state starts. In the worst
-start state a rate mux gives its first full-rate edge only about 10.5 ns after
-power-up, so a 12 ns reset leaves the lane domain two edges; this is an
-estimate from the mux's synchronizers, not a simulated case. We therefore
-recommend holding the resets well beyond the minimum and starting the block as
-the other bench runs do:
+unknown four-state start, from eight random two-state starts, and with every
+rate mux started in one of the slowest states and word clock phases that a
+search over all of them finds (run ``power_up_worst``). In the slowest start a
+mux gives its first full-rate edge only 10.50 ns after power-up, but passes
+half-rate edges before it, so every lane reset synchronizer sees at least four
+edges while ``rst_lane_n`` is low and the 12 ns reset is enough. From some
+start states both word clocks pass a mux at once for a few nanoseconds, and
+its output then carries phases far shorter than 445.5 ps while the resets are
+still low. We therefore still recommend holding the resets well beyond the
+minimum and starting the block as the other bench runs do:
 
 #. Start cclk, hclk and both word clocks of every port, with ``test_mode``
    and ``scan_en`` at 0.
