@@ -40,3 +40,4 @@ flow_vs_signoff,2026-12-20 15:00,718247c,dalkey_ssr,6_final,52.5,,,,,,"flow's wo
 closure_signoff,2026-12-20 15:29,95f3866,ssr_port,signoff (whole run with --release),25.1,,6.7,,0,4332.9,"SIGNOFF PASS ssr_port: 28 passed, release bars, record 16 of 16 within runs/signoff.csv; clean checkout of 4b41704"
 closure_signoff,2026-12-20 15:29,95f3866,dalkey_ssr,signoff (whole run with --release),,,,,,,"stopped at 16:06 unfinished: 24 checks passed, none failed, DRC at 34 of 171 windows; no release"
 rate_switch_phase,2026-12-20 16:56,ba20ad2,dalkey_ssr,clock duty (flat timing of the routed levels),,,,,,,"low phase of lclk_full at the mux output 426.2 ps at SS (u_port3, tclk high), 436.0 TT, 440.1 FF, against the 445.5 ps bound, which stays unmet; lane flops 421.7 ps at SS against at most 97.1 ps of Liberty minimum pulse width; every port within 0.1 ps"
+power_up_worst,2026-12-20 19:21,8b88c85,dalkey_ssr,RTL simulation (bench run resets from forced rate mux starts),,,,,,,"PASS: first full-rate edge at 10.4955 ns at the latest, first edge at 6.0415 ns, at least 4 lane clock edges with rst_lane_n low on every port; 100 random starts pass (latest 5.9467 and 10.0929 ns, fewest 4 edges), 142 of 800 port starts with runt phases at the mux output down to 1.5 ps, all before 6.7 ns; broken input (release at 4 ns) fails on ports 0 and 1"
