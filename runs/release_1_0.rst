@@ -17,8 +17,8 @@ of 16 within 2%). The sign-off command refuses ``--record`` together with
 ``--release`` ("write it in a run of your own"), so the figures recorded in
 ``closure_signoff`` stand.
 
-An earlier start at 17:14 on commit 489751a was stopped at 17:25, before the
-port's sign-off had judged anything. A separate run of the gate-level check on
+An earlier start at 17:14 on commit 489751a was stopped at 17:25, four
+minutes into the port's sign-off run, and none of its results are used. A separate run of the gate-level check on
 the old layouts had failed the bench run ``resets`` from one random start: its
 new power-up checks looked at the AHB outputs on a falling hclk at time 0,
 where the netlist runs start the bench's variables at random. Commit 08c9d53
