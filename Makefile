@@ -32,6 +32,10 @@ DONT_USE := *x1p*_ASAP7* $(WEAK_CELLS) DFFHQx4* DFFLQx4* DFFASRHQN* DHL* DLL* IC
 SYNTH_DONT_USE := $(DONT_USE) SDF* HB*
 
 RTL := $(wildcard rtl/*.sv)
+# RTL of the own simulations and proofs: the files that designs/dalkey_ssr.json lists, and any other module, from
+# this folder. The file lists and the proof script read it from the environment.
+RTL_FOLDER ?= rtl
+export RTL_FOLDER
 
 # Port partition
 PORT_WORK := $(FLOW_BUILD)/ssr_port

@@ -201,8 +201,8 @@ check-power-up-sweep:
 # the run passes only on its PASS line.
 check-power-up-fails:
 	mkdir -p $(POWER_UP_BROKEN)
-	sed -f tests/cases/bridge_takes_access_in_core_reset.sed rtl/ssr_reg_bridge.sv > $(POWER_UP_BROKEN)/ssr_reg_bridge.sv
-	! cmp -s rtl/ssr_reg_bridge.sv $(POWER_UP_BROKEN)/ssr_reg_bridge.sv
+	sed -f tests/cases/bridge_takes_access_in_core_reset.sed $(RTL_FOLDER)/ssr_reg_bridge.sv > $(POWER_UP_BROKEN)/ssr_reg_bridge.sv
+	! cmp -s $(RTL_FOLDER)/ssr_reg_bridge.sv $(POWER_UP_BROKEN)/ssr_reg_bridge.sv
 	sh tests/power_up/file_list.sh rtl/ssr_reg_bridge.sv=$(POWER_UP_BROKEN)/ssr_reg_bridge.sv > $(POWER_UP_BROKEN)/files.f
 	test -n '$(value SIM_BENCH)' || { echo "the tool include defines no SIM_BENCH"; exit 1; }
 	$(call expect_failure,$(call bench_command,$(POWER_UP_BROKEN),dalkey_ssr_tb) \
@@ -225,12 +225,12 @@ FOUR_STATE_STREAM := $(FOUR_STATE_BROKEN)/stream_valid
 
 check-four-state-fails:
 	mkdir -p $(FOUR_STATE_AHB) $(FOUR_STATE_STREAM)
-	sed -f tests/cases/ahb_hresp_no_reset.sed rtl/ssr_ahb_slave.sv > $(FOUR_STATE_AHB)/ssr_ahb_slave.sv
-	! cmp -s rtl/ssr_ahb_slave.sv $(FOUR_STATE_AHB)/ssr_ahb_slave.sv
+	sed -f tests/cases/ahb_hresp_no_reset.sed $(RTL_FOLDER)/ssr_ahb_slave.sv > $(FOUR_STATE_AHB)/ssr_ahb_slave.sv
+	! cmp -s $(RTL_FOLDER)/ssr_ahb_slave.sv $(FOUR_STATE_AHB)/ssr_ahb_slave.sv
 	sh tests/four_state/file_list.sh rtl/ssr_ahb_slave.sv=$(FOUR_STATE_AHB)/ssr_ahb_slave.sv \
 	  > $(FOUR_STATE_AHB)/files.f
-	sed -f tests/cases/stream_out_valid_no_reset.sed rtl/ssr_stream_out.sv > $(FOUR_STATE_STREAM)/ssr_stream_out.sv
-	! cmp -s rtl/ssr_stream_out.sv $(FOUR_STATE_STREAM)/ssr_stream_out.sv
+	sed -f tests/cases/stream_out_valid_no_reset.sed $(RTL_FOLDER)/ssr_stream_out.sv > $(FOUR_STATE_STREAM)/ssr_stream_out.sv
+	! cmp -s $(RTL_FOLDER)/ssr_stream_out.sv $(FOUR_STATE_STREAM)/ssr_stream_out.sv
 	sh tests/four_state/file_list.sh rtl/ssr_stream_out.sv=$(FOUR_STATE_STREAM)/ssr_stream_out.sv \
 	  > $(FOUR_STATE_STREAM)/files.f
 	test -n '$(value SIM_BENCH)' || { echo "the tool include defines no SIM_BENCH"; exit 1; }
@@ -258,8 +258,8 @@ check-rate-switch:
 # The rate mux without break-before-make
 check-rate-switch-fails:
 	mkdir -p $(RATE_SWITCH_BROKEN)
-	sed -f tests/cases/rate_mux_no_break_before_make.sed rtl/ssr_rate_mux.sv > $(RATE_SWITCH_BROKEN)/ssr_rate_mux.sv
-	! cmp -s rtl/ssr_rate_mux.sv $(RATE_SWITCH_BROKEN)/ssr_rate_mux.sv
+	sed -f tests/cases/rate_mux_no_break_before_make.sed $(RTL_FOLDER)/ssr_rate_mux.sv > $(RATE_SWITCH_BROKEN)/ssr_rate_mux.sv
+	! cmp -s $(RTL_FOLDER)/ssr_rate_mux.sv $(RATE_SWITCH_BROKEN)/ssr_rate_mux.sv
 	sh tests/rate_switch/file_list.sh rtl rtl/ssr_rate_mux.sv=$(RATE_SWITCH_BROKEN)/ssr_rate_mux.sv \
 	  > $(RATE_SWITCH_BROKEN)/files.f
 	test -n '$(value SIM_BENCH)' || { echo "the tool include defines no SIM_BENCH"; exit 1; }

@@ -152,8 +152,8 @@ RATE_SWITCH_REPEATED := $(RATE_SWITCH_RUNS)/repeated_word
 .PHONY: rate-switch-repeated-fails
 rate-switch-repeated-fails:
 	mkdir -p $(RATE_SWITCH_REPEATED)
-	sed -f tests/rate_switch/stream_out_word_repeated.sed rtl/ssr_stream_out.sv > $(RATE_SWITCH_REPEATED)/ssr_stream_out.sv
-	! cmp -s rtl/ssr_stream_out.sv $(RATE_SWITCH_REPEATED)/ssr_stream_out.sv
+	sed -f tests/rate_switch/stream_out_word_repeated.sed $(RTL_FOLDER)/ssr_stream_out.sv > $(RATE_SWITCH_REPEATED)/ssr_stream_out.sv
+	! cmp -s $(RTL_FOLDER)/ssr_stream_out.sv $(RATE_SWITCH_REPEATED)/ssr_stream_out.sv
 	sh tests/rate_switch/file_list.sh rtl rtl/ssr_stream_out.sv=$(RATE_SWITCH_REPEATED)/ssr_stream_out.sv \
 	  > $(RATE_SWITCH_REPEATED)/files.f
 	$(rate_switch_tools); $(call expect_failure,$(call rate_switch_command,$(RATE_SWITCH_REPEATED),),is in a packet once more,$(RATE_SWITCH_REPEATED)/run.log)

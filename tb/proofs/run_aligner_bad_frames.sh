@@ -1,10 +1,12 @@
 #!/bin/sh
 # Mutant 28 of the port's draw against the aligner: the proof must pass. The control, bit 0 inverted,
 # unlocks a lane after two bad frames: the same proof must not pass, and a search from zeros must find a
-# trace that breaks the count's map. Usage: run_aligner_bad_frames.sh WORK_FOLDER
+# trace that breaks the count's map. Usage: run_aligner_bad_frames.sh WORK_FOLDER, with the RTL from
+# $RTL_FOLDER (rtl if unset)
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -m "$1")
+rtl=$(cd "$root" && realpath -m "${RTL_FOLDER:-rtl}")
 status=0
 
 run() {
@@ -13,11 +15,11 @@ run() {
   expected=$3
   folder=$work/$case
   mkdir -p "$folder"
-  cp "$root/rtl/ssr_lane_aligner.sv" "$root/rtl/ssr_clock_gate.sv" "$root/tb/models/asap7_cells.sv" \
+  cp "$rtl/ssr_lane_aligner.sv" "$rtl/ssr_clock_gate.sv" "$root/tb/models/asap7_cells.sv" \
     "$root/tb/proofs/aligner_bad_frames.sv" "$root/tb/proofs/aligner_bad_frames.sby" "$folder"
-  sed -f "$root/tests/cases/aligner_bad_frames_$case.sed" "$root/rtl/ssr_lane_aligner.sv" \
+  sed -f "$root/tests/cases/aligner_bad_frames_$case.sed" "$rtl/ssr_lane_aligner.sv" \
     > "$folder/ssr_lane_aligner_changed.sv"
-  if cmp -s "$root/rtl/ssr_lane_aligner.sv" "$folder/ssr_lane_aligner_changed.sv"; then
+  if cmp -s "$rtl/ssr_lane_aligner.sv" "$folder/ssr_lane_aligner_changed.sv"; then
     echo "$case: the change left the aligner as it was"
     status=1
     return

@@ -1,11 +1,11 @@
 #!/bin/sh
-# File list of the four-state run: the top's RTL, with FILE=COPY pairs swapping in broken copies, the cell and
-# memory models, and the bench
+# File list of the four-state run: the top's RTL from $RTL_FOLDER (rtl if unset), with FILE=COPY pairs swapping in
+# broken copies, the cell and memory models, and the bench
 set -eu
 cd "$(dirname "$0")/../.."
 
-for file in $(python3 -c 'import json; print(" ".join(json.load(open("designs/dalkey_ssr.json"))["files"]))'); do
-  path=$PWD/$file
+files=$(python3 tests/rtl_files.py designs/dalkey_ssr.json "${RTL_FOLDER:-rtl}")
+echo "$files" | while read -r file path; do
   for pair in "$@"; do
     if [ "${pair%%=*}" = "$file" ]; then
       path=${pair#*=}

@@ -1,5 +1,6 @@
 #!/bin/sh
-# File list of the rate-switch run. rtl: the top's RTL, with FILE=COPY pairs swapping in broken copies.
+# File list of the rate-switch run. rtl: the top's RTL from $RTL_FOLDER (rtl if unset), with FILE=COPY pairs
+# swapping in broken copies.
 # netlist TOP.v PORT.v CELLS.v: the routed netlists of the top and the port with models of every cell
 # flavour they use, generated from the kit's Liberty (zero-delay, or with module paths for SDF).
 set -eu
@@ -9,8 +10,8 @@ shift
 
 echo "$PWD/model/ssr_model_pkg.sv"
 if [ "$kind" = rtl ]; then
-  for file in $(python3 -c 'import json; print(" ".join(json.load(open("designs/dalkey_ssr.json"))["files"]))'); do
-    path=$PWD/$file
+  files=$(python3 tests/rtl_files.py designs/dalkey_ssr.json "${RTL_FOLDER:-rtl}")
+  echo "$files" | while read -r file path; do
     for pair in "$@"; do
       if [ "${pair%%=*}" = "$file" ]; then
         path=${pair#*=}
