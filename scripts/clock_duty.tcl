@@ -14,6 +14,9 @@ proc fail { text } {
 }
 
 # Inputs
+if { ![info exists ::env(DUTY_POINTS)] || ![llength $::env(DUTY_POINTS)] } {
+  fail "input DUTY_POINTS is missing"
+}
 foreach name { DUTY_PORT_NETLIST DUTY_TOP_NETLIST DUTY_PORT_SPEF DUTY_TOP_SPEF DUTY_SDC } {
   if { ![info exists ::env($name)] || ![file readable $::env($name)] } {
     fail "input $name is missing: [expr { [info exists ::env($name)] ? $::env($name) : {not set} }]"
@@ -100,6 +103,17 @@ proc port_pin { port name } {
   return $pin
 }
 
+# Points between the port pin and the mux output, in clock order, as LABEL:PIN with % for full or half
+set point_labels {}
+set point_pins {}
+foreach entry $::env(DUTY_POINTS) {
+  if { ![regexp {^(\w+):(\S+)/(\w+)$} $entry -> label instance pin] || $label in $point_labels } {
+    fail "unparsed or repeated entry in DUTY_POINTS: $entry"
+  }
+  lappend point_labels $label
+  dict set point_pins $label "[string map {/ \\/} $instance]/$pin"
+}
+
 foreach port $ports {
   set p [string range $port [string length u_port] end]
   dict set points $port top_full [get_ports -quiet lclk_full_$p]
@@ -110,9 +124,10 @@ foreach port $ports {
   foreach clock { full half } {
     dict set points $port port_$clock [port_pin $port lclk_$clock]
     dict set points $port enable_$clock [port_pin $port "u_rate_mux\\/u_and_${clock}\\/u_cell/B"]
-    dict set points $port and_$clock [port_pin $port "u_rate_mux\\/u_and_${clock}\\/u_cell/Y"]
+    dict for { label name } $point_pins {
+      dict set points $port ${label}_$clock [port_pin $port [string map [list % $clock] $name]]
+    }
   }
-  dict set points $port or [port_pin $port {u_rate_mux\/u_or_rate\/u_cell/Y}]
   dict set points $port mux [port_pin $port {u_rate_mux\/u_test_mux\/u_cell/Y}]
   dict set points $port tclk [port_pin $port tclk]
 }
@@ -126,14 +141,28 @@ proc arrival { pin edge { min_max max } } {
   return $value
 }
 
-proc phases { pin period { min_max max } } {
+proc phases { pin period { min_max max } { sense positive } } {
   set rise [arrival $pin rise $min_max]
   set fall [arrival $pin fall $min_max]
+  if { $sense eq "negative" } {
+    lassign [list $fall $rise] rise fall
+  }
   set high [expr { $fall - $rise }]
   if { $high <= 0 || $high >= $period } {
     fail "edges out of order at [get_full_name $pin]: rise $rise, fall $fall"
   }
   return [list $rise [expr { $fall - $period / 2 }] $high [expr { $period - $high }]]
+}
+
+# A point between the port pin and the mux output may invert the clock: there the rising edge of the clock
+# arrives as a fall, and the clock's high phase is the pin's low phase. Returns the phases as phases does,
+# for the edges of the clock, with the point's sense.
+proc clock_phases { pin period } {
+  set sense positive
+  if { [arrival $pin fall] < [arrival $pin rise] } {
+    set sense negative
+  }
+  return [list $sense {*}[phases $pin $period max $sense]]
 }
 
 proc ps { value } {
@@ -217,10 +246,11 @@ foreach clock { full half } {
   foreach tclk { 0 1 } {
     select $clock $tclk
     set checks [pulse_checks [file rootname $::env(DUTY_OUT)]_${clock}_tclk${tclk}_pulse_width.txt]
+    set row_format "  %-8s[string repeat { %7s} [expr { 11 + [llength $point_labels] }]]"
     say ""
     say "lclk_$clock (period $period ps), tclk $tclk, delays in ps"
-    say [format "  %-8s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s" port \
-      pin:rise fall port:rise fall mux:high low low(min) lane:high low low(min) asked and:rise or:rise]
+    say [format $row_format port pin:rise fall port:rise fall mux:high low low(min) lane:high low low(min) asked \
+      {*}[lmap label $point_labels { string cat $label :rise }]]
     foreach port $ports {
       set top [dict get $points $port top_$clock]
       lassign [phases $top $period] top_rise top_fall
@@ -228,8 +258,14 @@ foreach clock { full half } {
         fail "lclk_$clock of $port does not start at the top's pin: $top_rise, $top_fall"
       }
       lassign [phases [dict get $points $port port_$clock] $period] port_rise port_fall
-      lassign [phases [dict get $points $port and_$clock] $period] and_rise and_fall
-      lassign [phases [dict get $points $port or] $period] or_rise or_fall
+      set point_delays {}
+      set before [list $port_rise $port_fall]
+      foreach label $point_labels {
+        lassign [clock_phases [dict get $points $port ${label}_$clock] $period] sense rise fall
+        lappend point_delays [format %s%s/%s [expr { $sense eq "negative" ? "~" : "" }] \
+          [ps [expr { $rise - [lindex $before 0] }]] [ps [expr { $fall - [lindex $before 1] }]]]
+        set before [list $rise $fall]
+      }
       set mux [dict get $points $port mux]
       lassign [phases $mux $period] mux_rise mux_fall mux_high mux_low
       lassign [phases $mux $period min] - - mux_high_min mux_low_min
@@ -262,12 +298,11 @@ foreach clock { full half } {
         }
       }
 
-      say [format "  %-8s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s %7s" $port \
+      say [format $row_format $port \
         [ps $port_rise] [ps $port_fall] [ps [expr { $mux_rise - $port_rise }]] [ps [expr { $mux_fall - $port_fall }]] \
         [ps $mux_high] [ps $mux_low] [ps [expr { min($mux_high_min, $mux_low_min) }]] \
         [ps [lindex $lane_high 0]] [ps [lindex $lane_low 0]] [ps [lindex $lane_low_min 0]] [ps [lindex $asked 0]] \
-        [ps [expr { $and_rise - $port_rise }]]/[ps [expr { $and_fall - $port_fall }]] \
-        [ps [expr { $or_rise - $and_rise }]]/[ps [expr { $or_fall - $and_fall }]]]
+        {*}$point_delays]
       foreach { label value where } [list \
           "mux output" [expr { min($mux_high, $mux_low, $mux_high_min, $mux_low_min) }] [get_full_name $mux] \
           "lane flop" [expr { min([lindex $lane_high 0], [lindex $lane_low 0], [lindex $lane_low_min 0]) }] \
@@ -287,7 +322,11 @@ say ""
 say "pin: top pin to port pin; port: port pin to mux output (rise, fall delay); mux: phases at the mux output"
 say "low(min): the shorter phase with the corner's smallest pin capacitances; lane: shortest phases at any lane flop"
 say "asked: largest minimum pulse width of the Liberty at the lane flops' clock slews"
-say "and, or: rise/fall delay of the port's buffer and AND cell, and of the OR cell"
+say "[join $point_labels {, }]: rise/fall delay of the clock from the point before, the first from the port pin"
+say "~: the point inverts the clock; its figures are the delays of the clock's rising and falling edges, which arrive there as a fall and a rise"
+foreach label $point_labels {
+  say "  $label [string map {\\ {}} [dict get $point_pins $label]]"
+}
 say ""
 foreach clock { full half } {
   foreach label { "mux output" "lane flop" } {

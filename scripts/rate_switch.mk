@@ -183,9 +183,12 @@ rate-switch-fails: rate-switch-sdf $(RATE_SWITCH_TIMED_CELLS) rate-switch-repeat
 # flat with sign-off's parasitics of both levels, one corner a session
 CLOCK_DUTY := $(CHECKS)/clock_duty
 CLOCK_DUTY_CORNERS ?= SS TT FF
+# Cell outputs between the port pin and the mux output, in clock order, as LABEL:PIN with % for full or half;
+# each may invert the clock
+CLOCK_DUTY_POINTS ?= and:u_rate_mux/u_and_%/u_cell/Y or:u_rate_mux/u_or_rate/u_cell/Y
 
 # $(1) corner, $(2) port netlist, $(3) report name without its ending, $(4) port parasitics, where not sign-off's
-clock_duty_run = DUTY_CORNER=$(1) DUTY_LIBS="$(call corner_libs,$(1)) $(SRAM_LIB)" \
+clock_duty_run = DUTY_CORNER=$(1) DUTY_LIBS="$(call corner_libs,$(1)) $(SRAM_LIB)" DUTY_POINTS="$(CLOCK_DUTY_POINTS)" \
   DUTY_PORT_NETLIST=$(2) DUTY_TOP_NETLIST=$(TOP_FINAL)/dalkey_ssr.v \
   DUTY_PORT_SPEF=$(or $(4),$(PORT_SIGNOFF)/parasitics/$(1).spef) DUTY_TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$(1).spef \
   DUTY_SDC=$(abspath constraints/dalkey_ssr_full.sdc) DUTY_OUT=$(3).txt \
@@ -205,7 +208,8 @@ clock-duty:
 	done; \
 	exit $$status
 
-# Broken input: the port's test mux cell under another name, in its netlist and parasitics
+# Broken input: the port's test mux cell under another name, in its netlist and parasitics. The run must fail
+# on that cell's output, and not on another point of the mux.
 CLOCK_DUTY_BROKEN := $(CLOCK_DUTY)/broken
 
 clock-duty-fails:
@@ -214,4 +218,4 @@ clock-duty-fails:
 	sed -f tests/cases/rate_mux_test_cell_renamed.sed $(PORT_SIGNOFF)/parasitics/SS.spef > $(CLOCK_DUTY_BROKEN)/SS.spef
 	! cmp -s $(PORT_FINAL)/ssr_port.v $(CLOCK_DUTY_BROKEN)/ssr_port.v
 	! cmp -s $(PORT_SIGNOFF)/parasitics/SS.spef $(CLOCK_DUTY_BROKEN)/SS.spef
-	$(call expect_failure,$(call clock_duty_run,SS,$(CLOCK_DUTY_BROKEN)/ssr_port.v,$(CLOCK_DUTY_BROKEN)/run,$(CLOCK_DUTY_BROKEN)/SS.spef),Clock duty FAIL SS: no pin u_port0/.*u_test_mux,$(CLOCK_DUTY_BROKEN)/run.txt)
+	$(call expect_failure,$(call clock_duty_run,SS,$(CLOCK_DUTY_BROKEN)/ssr_port.v,$(CLOCK_DUTY_BROKEN)/run,$(CLOCK_DUTY_BROKEN)/SS.spef),Clock duty FAIL SS: no pin u_port0/.*u_test_mux.*u_cell/Y,$(CLOCK_DUTY_BROKEN)/run.txt)
