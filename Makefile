@@ -293,11 +293,15 @@ port-final-timing: $(PORT_FINAL)/ssr_port.gds flow/scripts/final_timing.tcl
 FLOORPLAN_CHECK = CHECK_DB=$(1) CHECK_ITEMS="$(2)" CHECK_SETTINGS="$(3)" \
   $(PNR_RUN) scripts/check_floorplan.tcl
 PORT_SETTINGS := flow/ssr_port/config.mk
+# A level changed after routing has no stage databases of its own: it names the floorplan it kept, and its
+# routed database for the placed items
+PORT_FLOORPLAN_DB ?= $(PORT_RESULTS)/2_floorplan.odb
+PORT_PLACED_DB ?= $(PORT_RESULTS)/3_place.odb
 
 .PHONY: check-floorplan check-floorplan-fails
-check-floorplan: $(PORT_RESULTS)/3_place.odb
+check-floorplan: $(PORT_PLACED_DB)
 	mkdir -p $(PORT_CHECKS)
-	$(call FLOORPLAN_CHECK,$(PORT_RESULTS)/2_floorplan.odb,utilization size blockages,$(PORT_SETTINGS)) \
+	$(call FLOORPLAN_CHECK,$(PORT_FLOORPLAN_DB),utilization size blockages,$(PORT_SETTINGS)) \
 	  > $(PORT_CHECKS)/floorplan_start.log 2>&1; status=$$?; \
 	  grep -E "^(ok|FAIL|Floorplan check)" $(PORT_CHECKS)/floorplan_start.log; exit $$status
 	$(call FLOORPLAN_CHECK,$<,size blockages pins layers scan macros,$(PORT_SETTINGS)) \

@@ -244,7 +244,7 @@ check-four-state-fails:
 RATE_SWITCH := $(CHECKS)/rate_switch
 RATE_SWITCH_BROKEN := $(CHECKS)/rate_switch_broken
 RATE_SWITCH_LEVEL ?= rtl
-RATE_SWITCH_CELLS ?= $(BUILD)/scan_shift/cells/asap7_cells.v
+RATE_SWITCH_CELLS ?= $(SCAN_SHIFT_CELLS)
 RATE_SWITCH_NETLISTS ?= $(TOP_FINAL)/dalkey_ssr.v $(PORT_FINAL)/ssr_port.v $(RATE_SWITCH_CELLS)
 
 .PHONY: check-rate-switch check-rate-switch-fails

@@ -19,6 +19,16 @@ LAYOUT_CHECKS := own-checks check-floorplan check-floorplan-top check-bumps chec
   check-scan-shift-port check-scan-shift-top rate-switch hold-buffers
 JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails
 
+# Levels made elsewhere
+# The checks run on other layout folders, sign-off runs and RTL when PORT_WORK, TOP_WORK, PORT_SIGNOFF,
+# TOP_SIGNOFF and RTL_FOLDER name them, and write to CHECKS, SCAN_SHIFT, FLAT, PORT_CHECKS and TOP_CHECKS.
+# A level changed after routing keeps no stage databases, so it names PORT_FLOORPLAN_DB, PORT_PLACED_DB,
+# TOP_PLACED_DB and VT_TOP_DEF. These layout files are prerequisites of the checks with rules that would
+# rebuild them: pass each with -o. $(1) port work folder, $(2) top work folder.
+layout_prerequisites = $(patsubst $(PORT_WORK)/%,$(1)/%,$(PORT_RESULTS)/3_place.odb) \
+  $(patsubst $(TOP_WORK)/%,$(2)/%,$(TOP_RESULTS)/3_place.odb $(TOP_DEF) $(TOP_FINAL)/dalkey_ssr.gds)
+ECO_OLD_FILES = $(call layout_prerequisites,$(BUILD)/eco/ssr_port,$(BUILD)/eco/dalkey_ssr)
+
 # $(1) step, $(2) make goals run one after another in a serial make
 define signoff_step
 	@echo "=== $(1) started $$(date +%T)"

@@ -200,21 +200,24 @@ top-route-check: $(TOP_RESULTS)/5_route.odb
 	sed -n '/Final congestion report/,/Total wirelength/p' $(TOP_REPORTS)/route_check.log
 
 # The top: macro orientations and plain channels of the placed layout, and the same with port 4 expected
-# unmirrored, which must fail
+# unmirrored, which must fail. A level changed after routing names its routed database.
 TOP_SETTINGS := flow/dalkey_ssr/config.mk
+TOP_PLACED_DB ?= $(TOP_RESULTS)/3_place.odb
+# Reports of the top's layout checks
+TOP_CHECKS := $(TOP_WORK)/checks
 
 .PHONY: check-floorplan-top check-floorplan-top-fails
-check-floorplan-top: $(TOP_RESULTS)/3_place.odb
-	mkdir -p $(TOP_WORK)/checks
-	$(call FLOORPLAN_CHECK,$<,macros channels,$(TOP_SETTINGS)) > $(TOP_WORK)/checks/floorplan_placed.log 2>&1; \
-	  status=$$?; grep -E "^(ok|FAIL|Floorplan check)" $(TOP_WORK)/checks/floorplan_placed.log; exit $$status
+check-floorplan-top: $(TOP_PLACED_DB)
+	mkdir -p $(TOP_CHECKS)
+	$(call FLOORPLAN_CHECK,$<,macros channels,$(TOP_SETTINGS)) > $(TOP_CHECKS)/floorplan_placed.log 2>&1; \
+	  status=$$?; grep -E "^(ok|FAIL|Floorplan check)" $(TOP_CHECKS)/floorplan_placed.log; exit $$status
 
-check-floorplan-top-fails: $(TOP_RESULTS)/3_place.odb
-	mkdir -p $(TOP_WORK)/checks
+check-floorplan-top-fails: $(TOP_PLACED_DB)
+	mkdir -p $(TOP_CHECKS)
 	if $(call FLOORPLAN_CHECK,$<,macros channels,$(TOP_SETTINGS) tests/cases/dalkey_ssr_port_unmirrored.mk) \
-	  > $(TOP_WORK)/checks/floorplan_unmirrored.log 2>&1; then \
+	  > $(TOP_CHECKS)/floorplan_unmirrored.log 2>&1; then \
 	  echo "the floorplan check passed a port placed against its expected orientation"; exit 1; fi
-	grep -m 1 "FAIL macro u_port4 is MY, R0 set" $(TOP_WORK)/checks/floorplan_unmirrored.log
+	grep -m 1 "FAIL macro u_port4 is MY, R0 set" $(TOP_CHECKS)/floorplan_unmirrored.log
 
 # Feed points of the bumps for the sign-off: written from the grid settings, and each checked to lie on an
 # M9 strap of its rail in the routed layout. The committed file must equal what the settings give.
@@ -226,20 +229,20 @@ top-bumps:
 	$(PYTHON) scripts/bump_sources.py $(TOP_SETTINGS) --die $(TOP_DIE) > $(BUMP_SOURCES)
 
 check-bumps: $(TOP_FINAL)/dalkey_ssr.gds
-	mkdir -p $(TOP_WORK)/checks
+	mkdir -p $(TOP_CHECKS)
 	$(PYTHON) scripts/bump_sources.py $(TOP_SETTINGS) --die $(TOP_DIE) --def $(TOP_FINAL)/dalkey_ssr.def \
-	  > $(TOP_WORK)/checks/bumps.toml
-	cmp $(BUMP_SOURCES) $(TOP_WORK)/checks/bumps.toml \
+	  > $(TOP_CHECKS)/bumps.toml
+	cmp $(BUMP_SOURCES) $(TOP_CHECKS)/bumps.toml \
 	  || { echo "$(BUMP_SOURCES) differs from what the grid settings give: make top-bumps"; exit 1; }
 
 # Pads a quarter pitch off the bump grid must land off the M9 straps and fail
 check-bumps-fails: $(TOP_FINAL)/dalkey_ssr.gds
-	mkdir -p $(TOP_WORK)/checks
-	sed 's/^export BUMP_COLUMN_X = .*/export BUMP_COLUMN_X = 20.92 45.92/' $(TOP_SETTINGS) > $(TOP_WORK)/checks/shifted.mk
-	if $(PYTHON) scripts/bump_sources.py $(TOP_WORK)/checks/shifted.mk --die $(TOP_DIE) \
-	    --def $(TOP_FINAL)/dalkey_ssr.def > $(TOP_WORK)/checks/shifted.toml 2> $(TOP_WORK)/checks/shifted.log; then \
+	mkdir -p $(TOP_CHECKS)
+	sed 's/^export BUMP_COLUMN_X = .*/export BUMP_COLUMN_X = 20.92 45.92/' $(TOP_SETTINGS) > $(TOP_CHECKS)/shifted.mk
+	if $(PYTHON) scripts/bump_sources.py $(TOP_CHECKS)/shifted.mk --die $(TOP_DIE) \
+	    --def $(TOP_FINAL)/dalkey_ssr.def > $(TOP_CHECKS)/shifted.toml 2> $(TOP_CHECKS)/shifted.log; then \
 	  echo "the bump check passed pads off the straps"; exit 1; fi
-	grep -m 1 "points off the grid" $(TOP_WORK)/checks/shifted.log
+	grep -m 1 "points off the grid" $(TOP_CHECKS)/shifted.log
 
 # The merged GDS: the port's cells as in its own GDS, the kit's cells as in the kit's, and no cell that
 # holds a shape twice. The port's GDS read over it, as the flow's own GDS step merges, must fail.
@@ -251,6 +254,6 @@ check-gds-merge: $(TOP_FINAL)/dalkey_ssr.gds
 	$(call GDS_CHECK,$<)
 
 check-gds-merge-fails: $(TOP_FINAL)/dalkey_ssr.gds
-	mkdir -p $(TOP_WORK)/checks
-	$(PYTHON_EXE) tests/cases/gds_merge_doubled.py $< $(TOP_PORT)/ssr_port.gds $(TOP_WORK)/checks/doubled.gds
-	$(call expect_failure,$(call GDS_CHECK,$(TOP_WORK)/checks/doubled.gds) > $(TOP_WORK)/checks/doubled.log 2>&1,other shapes than,$(TOP_WORK)/checks/doubled.log)
+	mkdir -p $(TOP_CHECKS)
+	$(PYTHON_EXE) tests/cases/gds_merge_doubled.py $< $(TOP_PORT)/ssr_port.gds $(TOP_CHECKS)/doubled.gds
+	$(call expect_failure,$(call GDS_CHECK,$(TOP_CHECKS)/doubled.gds) > $(TOP_CHECKS)/doubled.log 2>&1,other shapes than,$(TOP_CHECKS)/doubled.log)
