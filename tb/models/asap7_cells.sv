@@ -51,6 +51,16 @@ module AO22x2_ASAP7_75t_R (
 
 endmodule
 
+module NAND2x2_ASAP7_75t_R (
+  input  logic A,
+  input  logic B,
+  output logic Y
+);
+
+  assign Y = ~(A & B);
+
+endmodule
+
 module INVx2_ASAP7_75t_R (
   input  logic A,
   output logic Y
