@@ -24,7 +24,8 @@ JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails
 # TOP_SIGNOFF and RTL_FOLDER name them, and write to CHECKS, SCAN_SHIFT, FLAT, PORT_CHECKS and TOP_CHECKS.
 # A level changed after routing keeps no stage databases, so it names PORT_FLOORPLAN_DB, PORT_PLACED_DB,
 # TOP_PLACED_DB and VT_TOP_DEF. These layout files are prerequisites of the checks with rules that would
-# rebuild them: pass each with -o. $(1) port work folder, $(2) top work folder.
+# rebuild them: pass each with -o. Make hands no -o down to the sub-makes that rate-switch starts, but none
+# of those takes a layout file with a rule. $(1) port work folder, $(2) top work folder.
 layout_prerequisites = $(patsubst $(PORT_WORK)/%,$(1)/%,$(PORT_RESULTS)/3_place.odb) \
   $(patsubst $(TOP_WORK)/%,$(2)/%,$(TOP_RESULTS)/3_place.odb $(TOP_DEF) $(TOP_FINAL)/dalkey_ssr.gds)
 ECO_OLD_FILES = $(call layout_prerequisites,$(BUILD)/eco/ssr_port,$(BUILD)/eco/dalkey_ssr)
