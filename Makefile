@@ -365,3 +365,6 @@ include scripts/rate_switch.mk
 
 # Views of both levels for the chip, from the signed-off layouts
 include scripts/handoff.mk
+
+# Release 1.1: the rate mux ECO and its levels
+include scripts/eco.mk

@@ -1,0 +1,115 @@
+# Release 1.1: the rate mux ECO on release 1.0's routed port, and release 1.0's top merged and timed again
+# on the changed port. The ECO's RTL is release 1.0's with eco/rate_mux.patch applied, in a copy.
+ECO := $(BUILD)/eco
+ECO_RTL := $(ECO)/rtl
+ECO_CELLS ?= eco/rate_mux/nand_tuned.tcl
+ECO_PORT_WORK ?= $(ECO)/ssr_port
+ECO_PORT_RESULTS = $(ECO_PORT_WORK)/results/asap7/ssr_port/base
+ECO_PORT_FINAL = $(ECO_PORT_WORK)/final
+ECO_TOP_WORK ?= $(ECO)/dalkey_ssr
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/dalkey_ssr/base
+ECO_TOP_FINAL = $(ECO_TOP_WORK)/final
+
+# New cells go into free sites within 1.08 um and one row of the test mux; the fill there is taken out
+# and put back around them.
+ECO_FILL_WINDOW := 1080 270
+ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
+  $(cell)_ASAP7_75t_$(vt)))
+
+# A stage runs again when the content of its inputs changes: each keeps a list of their hashes
+define content_stamp
+	mkdir -p $(@D)
+	sha256sum $(1) | sed 's|$(BUILD)/||' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# The rules below belong to release 1.0's build. A run of make on the ECO's levels names them as the port
+# and top work folders, and must not see the rules that build them.
+ifeq ($(PORT_WORK),$(FLOW_BUILD)/ssr_port)
+
+.PHONY: eco-rtl eco-port eco-top eco-levels FORCE
+FORCE:
+
+# Patched RTL
+eco-rtl: $(ECO_RTL)/patched
+
+$(ECO)/rtl.sha: FORCE
+	$(call content_stamp,$(RTL) eco/rate_mux.patch)
+
+$(ECO_RTL)/patched: $(ECO)/rtl.sha
+	rm -rf $(ECO_RTL)
+	mkdir -p $(ECO_RTL)
+	cp -p $(RTL) $(ECO_RTL)
+	patch -s -d $(ECO) -p1 < eco/rate_mux.patch
+	cp $< $@
+
+# Port: the ECO on the routed database, then the flow's last stage, which extracts and writes the GDS
+$(ECO_PORT_WORK).sha: $(PORT_FINAL)/ssr_port.gds FORCE
+	$(call content_stamp,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc eco/rate_mux_eco.tcl $(ECO_CELLS))
+
+ECO_PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/ssr_port/config.mk WORK_HOME=$(ECO_PORT_WORK) \
+  NUM_CORES=$(THREADS) OPENROAD_EXE=$(PNR_EXE) SDC_FILE=$(abspath $(PORT_SDC)) \
+  DONT_USE_CELLS="$(DONT_USE)" -o $(ECO_PORT_RESULTS)/5_route.odb -o $(ECO_PORT_RESULTS)/5_route.sdc
+
+eco-port: $(ECO_PORT_WORK)/views/ssr_port.lef
+
+$(ECO_PORT_FINAL)/ssr_port.gds: $(ECO_PORT_WORK).sha
+	rm -rf $(ECO_PORT_WORK)
+	mkdir -p $(ECO_PORT_RESULTS) $(ECO_PORT_WORK)/eco $(@D)
+	cp $(PORT_RESULTS)/6_final.sdc $(ECO_PORT_RESULTS)/5_route.sdc
+	ECO_CELLS=$(ECO_CELLS) ECO_DB_IN=$(PORT_RESULTS)/6_final.odb ECO_DB_OUT=$(ECO_PORT_RESULTS)/5_route.odb \
+	ECO_FILL_WINDOW="$(ECO_FILL_WINDOW)" ECO_FILL_CELLS="$(ECO_FILL_CELLS)" ECO_ROUTING_LAYERS=M2-M5 \
+	ECO_CLOCK_ROUTING_LAYERS=M4-M5 ECO_DRC_REPORT=$(ECO_PORT_WORK)/eco/route_drc.rpt \
+	  $(PNR_RUN) eco/rate_mux_eco.tcl > $(ECO_PORT_WORK)/eco/eco.log 2>&1 \
+	  || { tail -20 $(ECO_PORT_WORK)/eco/eco.log; exit 1; }
+	grep "^ECO" $(ECO_PORT_WORK)/eco/eco.log
+	$(ECO_PORT_ORFS) finish > $(ECO_PORT_WORK)/eco/finish.log 2>&1 || { tail -20 $(ECO_PORT_WORK)/eco/finish.log; exit 1; }
+	cp $(ECO_PORT_RESULTS)/6_final.def $(@D)/ssr_port.def
+	cp $(ECO_PORT_RESULTS)/6_final.v $(@D)/ssr_port.v
+	cp $(ECO_PORT_RESULTS)/6_final.gds $@
+
+# Views of the changed port. The top keeps its layout, so the abstract must not change.
+$(ECO_PORT_WORK)/views/ssr_port.lef: $(ECO_PORT_FINAL)/ssr_port.gds
+	$(MAKE) --no-print-directory port-views PORT_WORK=$(ECO_PORT_WORK) -o $<
+	cmp $@ $(PORT_VIEWS)/ssr_port.lef || { echo "the ECO changed the port's abstract"; exit 1; }
+
+# Top: release 1.0's routed top on the changed port's views and GDS, merged and timed again. Its netlist,
+# placement and wiring stay, so its database, DEF, netlist and parasitics are copies.
+eco-top: $(ECO_TOP_FINAL)/timing/shift_FF.txt
+
+ECO_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds
+ECO_PORT_VIEW_FILES := ssr_port.lef ssr_port_SS.lib ssr_port_TT.lib ssr_port_FF.lib
+
+$(ECO_TOP_FINAL)/dalkey_ssr.gds: $(ECO_PORT_WORK)/views/ssr_port.lef $(TOP_FINAL)/dalkey_ssr.gds
+	rm -rf $(ECO_TOP_WORK)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/port $(@D)
+	cp -p $(addprefix $(TOP_RESULTS)/,$(ECO_TOP_FILES)) $(ECO_TOP_RESULTS)
+	cp -p $(TOP_FINAL)/dalkey_ssr.def $(TOP_FINAL)/dalkey_ssr.v $(@D)
+	cp -p $(addprefix $(ECO_PORT_WORK)/views/,$(ECO_PORT_VIEW_FILES)) $(ECO_PORT_FINAL)/ssr_port.gds $(ECO_TOP_WORK)/port
+	$(PYTHON_EXE) scripts/gds_merge.py $(ECO_TOP_RESULTS)/6_final.gds ssr_port $(ECO_TOP_WORK)/port/ssr_port.gds $@
+
+$(ECO_TOP_FINAL)/timing/shift_FF.txt: $(ECO_TOP_FINAL)/dalkey_ssr.gds
+	$(MAKE) --no-print-directory top-final-timing TOP_WORK=$(ECO_TOP_WORK) PORT_WORK=$(ECO_PORT_WORK) -o $<
+
+# Attempts at the duty: each cell table of eco/rate_mux/ on its own copy of both levels, timed at the port
+# and measured flat by the clock duty check, with the extraction of the flow's last stage
+ECO_DUTY_POINTS := and:u_rate_mux/u_and_%/u_cell/Y or:u_rate_mux/u_or_rate/u_cell/Y \
+  gate:u_rate_mux/u_test_mux/u_gate_clk/Y
+ECO_DUTY_POINTS_aoi_test_mux := and:u_rate_mux/u_and_%/u_cell/Y or:u_rate_mux/u_or_rate/u_cell/Y \
+  gate:u_rate_mux/u_test_mux/u_gate/Y
+
+eco-attempt-%: FORCE
+	$(MAKE) --no-print-directory eco-top ECO_CELLS=eco/rate_mux/$*.tcl ECO_PORT_WORK=$(ECO)/attempts/$* \
+	  ECO_TOP_WORK=$(ECO)/attempts/$*/top
+	mkdir -p $(ECO)/attempts/$*/extracted/parasitics
+	for corner in SS TT FF; do \
+	  ln -sf ../../results/asap7/ssr_port/base/6_final.spef $(ECO)/attempts/$*/extracted/parasitics/$$corner.spef; \
+	done
+	$(MAKE) --no-print-directory clock-duty PORT_WORK=$(ECO)/attempts/$* TOP_WORK=$(ECO)/attempts/$*/top \
+	  PORT_SIGNOFF=$(ECO)/attempts/$*/extracted CHECKS=$(ECO)/attempts/$*/checks \
+	  CLOCK_DUTY_POINTS="$(or $(ECO_DUTY_POINTS_$*),$(ECO_DUTY_POINTS))" \
+	  -o $(ECO)/attempts/$*/final/ssr_port.gds -o $(ECO)/attempts/$*/top/final/dalkey_ssr.gds
+	$(MAKE) --no-print-directory port-final-timing PORT_WORK=$(ECO)/attempts/$* -o $(ECO)/attempts/$*/final/ssr_port.gds
+
+endif
