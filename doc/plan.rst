@@ -570,6 +570,101 @@ so the top balances each port pin against that internal latency. We plan about
 because a short tree keeps the skew between the column and the port registers
 small.
 
+Rate mux ECO (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 changes only the clock cells of the port's rate mux, by an ECO on
+release 1.0's routed port. Release 1.0's RTL and scripts stay as they are, and
+make still builds its databases. The ECO starts from them, and the RTL change
+is ``eco/rate_mux.patch``, which make applies to a copy of ``rtl/``.
+
+In release 1.0 the word clock passes the port's input buffer, an AND cell, an
+OR cell and an AO22 test mux. Each of these cells is two inverting stages, and
+in each the falling edge is the slower one, so their differences add up: the
+low phase at the mux output is 18.9 ps short of half a period at SS (run
+``rate_switch_phase``). In release 1.1 the gates, the combiner and the test mux
+are NAND cells, one inverting stage each. A clock edge that falls at one NAND
+output rises at the next, so each edge of the clock is pulled down in two of
+the four stages and pulled up in the other two. Where neighbouring stages have
+equal differences between their fall and rise delays, the differences cancel.
+They depend on each stage's load, input slew and threshold voltage, so each
+stage's size and threshold voltage were chosen with the timer at its routed
+load, for equal rise and fall delays from the top's pin at SS, TT and FF. The
+same choice keeps each clock's delay from its port pin to the mux output within
+4 ps of release 1.0's. The lane inputs' budgets, the half-rate hold and the
+shift-mode hold between the lane tree and the cclk tree were closed against
+those delays, and a faster path would take setup slack from the lane inputs at
+SS (20 ps in release 1.0).
+
+.. list-table:: Clock paths from the port pins to the lane tree's root
+   :header-rows: 1
+
+   * - Clock
+     - Cells in order, with the input the clock takes
+   * - ``lclk_full``
+     - ``clkbuf_0_lclk_full`` (BUFx12f, RVT), ``u_and_full/u_cell`` A
+       (NAND2xp67, RVT), ``u_or_rate/u_cell`` A (NAND2xp67, LVT),
+       ``u_test_mux/u_gate_clk`` A (NAND2xp67, SLVT), ``u_test_mux/u_cell`` A
+       (NAND2xp67, RVT)
+   * - ``lclk_half``
+     - ``clkbuf_0_lclk_half`` (BUFx12f, RVT), ``u_and_half/u_cell`` A
+       (NAND2xp67, RVT), ``u_or_rate/u_cell`` B, then as ``lclk_full``
+   * - ``tclk``
+     - ``clkbuf_0_tclk`` (BUFx12f, SLVT), ``u_test_mux/u_gate_tclk`` A
+       (NAND2x1, SLVT), ``u_test_mux/u_cell`` B
+
+All names are under ``u_rate_mux``. The three clock buffers at the pins belong
+to release 1.0's clock tree and change only their threshold voltage, which
+keeps their layout and wires. The RTL instantiates the NAND cells in RVT, and
+the layout sets each cell's threshold voltage, as it does for every other
+cell.
+
+The mux's function does not change. The combiner gives
+``NAND(NAND(lclk_full, on_full), NAND(lclk_half, on_half))``, which is the
+AND-OR of release 1.0. Each enable still changes on its own clock's falling
+edge, and while that clock is low its gate's output is held high whatever the
+enable does, so the combiner's output cannot move and the mux stays free of
+glitches. The enable flip-flops and synchronizers, which sit on the pin
+buffers' outputs, keep their cells and wires.
+
+The test mux is ``NAND(NAND(rate clock, not test_mode), NAND(tclk, test_mode))``.
+In shift (``test_mode`` high) the first NAND is held high and tclk passes the
+other two. In the functional modes the tclk NAND is held high, so tclk's state
+no longer reaches the clock path. In release 1.0 tclk drove the AO22 directly,
+and a high tclk made the word clock's falling edge 6.5 ps slower. The rate mux's
+registers stay out of the scan chains.
+
+Every constraint and script that names a cell of the mux keeps working. The
+enables are still the B pins of ``u_and_full/u_cell`` and ``u_and_half/u_cell``,
+which the constraints, the flat timing and the rate-switch run hold or free.
+The mux output is still ``u_test_mux/u_cell/Y``, where the clock targets, the
+hold-buffer classes and the rate-switch bench find the lane tree's root. The
+clock duty check is given the new points between the pins and the mux output
+(``CLOCK_DUTY_POINTS``). The flow settings that place the mux's cells
+(``CLOCK_MUX_CELLS``, ``CLOCK_MUX_CLOCK_PINS``) are read only by release 1.0's
+build.
+
+The ECO (``eco/rate_mux_eco.tcl``) reads release 1.0's routed port and a cell
+table (``eco/rate_mux/nand_tuned.tcl``). It swaps the AND and OR cells for
+NAND cells of the same width in place, replaces the AO22 by a NAND at the same
+origin, and adds the two new NAND cells of the test mux. The fill within
+1.08 um and one row of the test mux is taken out, every other cell is locked,
+and detailed placement puts the new cells in the free sites. Only the nets
+whose pins changed lose their wires and are routed again, globally and then in
+detail, and the fill is put back. The flow's last stage then extracts the
+port, writes its DEF, netlist and GDS, and make writes its timing views. The
+port's abstract must come out unchanged, because the top keeps its layout: the
+top of release 1.1 is release 1.0's routed top, with the changed port's GDS
+merged in and timed again on its views.
+
+Each level of release 1.1 has its own sign-off configuration, with the same
+locked limits as release 1.0 and a ``[frozen]`` table whose start is release
+1.0's routed DEF. The port keeps its ports, pins, pin order, outline and
+placement (no start cell moves or goes), and changes only the listed cells and
+nets. The top keeps everything of its own. Its goals bound the ECO's size: no
+start cell moved or removed, two cells added, the cells of the table resized,
+and only the nets of the table's cells routed again.
+
 Budgets
 ~~~~~~~
 
