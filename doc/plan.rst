@@ -588,8 +588,10 @@ output rises at the next, so each edge of the clock is pulled down in two of
 the four stages and pulled up in the other two. Where neighbouring stages have
 equal differences between their fall and rise delays, the differences cancel.
 They depend on each stage's load, input slew and threshold voltage, so each
-stage's size and threshold voltage were chosen with the timer at its routed
-load, for equal rise and fall delays from the top's pin at SS, TT and FF. The
+stage's size and threshold voltage were chosen with the timer, for equal rise
+and fall delays from the top's pin at SS, TT and FF: the sizes with estimated
+wires, and the full-rate path's threshold voltages again on the routed ECO
+with its extraction. The
 same choice keeps each clock's delay from its port pin to the mux output within
 4 ps of release 1.0's. The lane inputs' budgets, the half-rate hold and the
 shift-mode hold between the lane tree and the cclk tree were closed against
@@ -603,8 +605,8 @@ SS (20 ps in release 1.0).
      - Cells in order, with the input the clock takes
    * - ``lclk_full``
      - ``clkbuf_0_lclk_full`` (BUFx12f, RVT), ``u_and_full/u_cell`` A
-       (NAND2xp67, RVT), ``u_or_rate/u_cell`` A (NAND2xp67, LVT),
-       ``u_test_mux/u_gate_clk`` A (NAND2xp67, SLVT), ``u_test_mux/u_cell`` A
+       (NAND2xp67, SLVT), ``u_or_rate/u_cell`` A (NAND2xp67, LVT),
+       ``u_test_mux/u_gate_clk`` A (NAND2xp67, LVT), ``u_test_mux/u_cell`` A
        (NAND2xp67, RVT)
    * - ``lclk_half``
      - ``clkbuf_0_lclk_half`` (BUFx12f, RVT), ``u_and_half/u_cell`` A
