@@ -16,9 +16,13 @@ HANDOFF_TOLERANCE_PS := 1
 # Bounded by a maximum delay from the pin alone, so flat timing has no arc to compare
 HANDOFF_UNCOMPARED := bc0,rst_core_n,rst_lane_n
 
-.PHONY: handoff handoff-inputs handoff-port handoff-top handoff-compare
+.PHONY: handoff handoff-levels handoff-inputs handoff-port handoff-top handoff-compare
 
-handoff: handoff-port handoff-top handoff-compare
+# The release's levels: the ECO's for release 1.1, release 1.0's with RELEASE=1.0
+handoff:
+	$(MAKE) --no-print-directory handoff-levels $(LEVELS)
+
+handoff-levels: handoff-port handoff-top handoff-compare
 	cd $(HANDOFF) && { \
 	  printf "file\tbytes\tsha256\n"; \
 	  find . -type f ! -name manifest.tsv | sed 's|^\./||' | sort | while read -r file; do \
