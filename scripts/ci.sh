@@ -56,6 +56,10 @@ step port-early signoff_early signoff/ssr_port.toml build/flow/ssr_port/place/ss
 step top-synthesis make --no-print-directory top-synth THREADS="$threads"
 step top-early signoff_early signoff/dalkey_ssr.toml build/flow/dalkey_ssr/synth/dalkey_ssr.v build/signoff/ci-top-early
 
+# Release 1.1: the rate mux ECO's patched RTL, and the lock and design checks of its port
+step eco-rtl make --no-print-directory eco-rtl THREADS="$threads"
+step eco-port-design signoff_only signoff/ssr_port_eco.toml lock,design build/signoff/ci-eco-port-design
+
 echo
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failed_steps[*]}"
