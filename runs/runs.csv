@@ -41,8 +41,8 @@ closure_signoff,2026-12-20 15:29,95f3866,ssr_port,signoff (whole run with --rele
 closure_signoff,2026-12-20 15:29,95f3866,dalkey_ssr,signoff (whole run with --release),,,,,,,"stopped at 16:06 unfinished: 24 checks passed, none failed, DRC at 34 of 171 windows; no release"
 rate_switch_phase,2026-12-20 16:56,ba20ad2,dalkey_ssr,clock duty (flat timing of the routed levels),,,,,,,"low phase of lclk_full at the mux output 426.2 ps at SS (u_port3, tclk high), 436.0 TT, 440.1 FF, against the 445.5 ps bound, which stays unmet; lane flops 421.7 ps at SS against at most 97.1 ps of Liberty minimum pulse width; every port within 0.1 ps"
 power_up_worst,2026-12-20 19:21,8b88c85,dalkey_ssr,RTL simulation (bench run resets from forced rate mux starts),,,,,,,"PASS: first full-rate edge at 10.4955 ns at the latest, first edge at 6.0415 ns, at least 4 lane clock edges with rst_lane_n low on every port; 100 random starts pass (latest 5.9467 and 10.0929 ns, fewest 4 edges), 142 of 800 port starts with runt phases at the mux output down to 1.5 ps, all before 6.7 ns; broken input (release at 4 ns) fails on ports 0 and 1"
-release_1_0,2026-12-20 18:04,cf51147,ssr_port,signoff (whole run with --release),18.3,,6.7,,0,4332.9,"SIGNOFF PASS ssr_port: 28 passed; release bars, record 16 of 16 within runs/signoff.csv; make signoff from a clean clone of 08c9d53; DEF and netlist equal to closure_signoff's; DRC 36 of 84 windows"
-release_1_0,2026-12-20 18:35,cf51147,dalkey_ssr,signoff (whole run with --release),67.2,,3.6,,0,4807.1,"SIGNOFF PASS dalkey_ssr: 30 passed; release bars, record 16 of 16, levels on the port run of 18:04; DRC 171 of 855 windows; merged GDS with every cell once"
-release_1_0,2026-12-20 18:39,cf51147,dalkey_ssr,own checks,21.6,,0.1,,,,"make signoff: every step passed (73 minutes); flat timing all modes and corners (hold +0.1 ps shift FF); clock targets SS TT FF; scan shift 18 chains; power-up from unknown and random starts; GDS merge; rate switch; clock duty 426.2 ps at SS (open row); hold buffers 1053 and 1771"
-release_1_0,2026-12-20 18:52,cf51147,dalkey_ssr,hand-off,,,,,,,"make handoff at cb2410d on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.03 ps); both -fails targets fail as expected"
-release_1_0,2026-12-20 20:23,cf51147,dalkey_ssr,DRC with further seeds,,,,,0,,"sign-off DRC alone, seeds 2 to 4 on the top and 2 to 8 on the port: no violation; at least 302 of 855 and 64 of 84 windows with the release run"
+release_1_0,2026-12-20 18:04,08c9d53,ssr_port,signoff (whole run with --release),18.3,,6.7,,0,4332.9,"SIGNOFF PASS ssr_port: 28 passed; release bars, record 16 of 16 within runs/signoff.csv; make signoff from a clean clone of 08c9d53; DEF and netlist equal to closure_signoff's; DRC 36 of 84 windows"
+release_1_0,2026-12-20 18:35,08c9d53,dalkey_ssr,signoff (whole run with --release),67.2,,3.6,,0,4807.1,"SIGNOFF PASS dalkey_ssr: 30 passed; release bars, record 16 of 16, levels on the port run of 18:04; DRC 171 of 855 windows; merged GDS with every cell once"
+release_1_0,2026-12-20 18:39,08c9d53,dalkey_ssr,own checks,21.6,,0.1,,,,"make signoff: every step passed (73 minutes); flat timing all modes and corners (hold +0.1 ps shift FF); clock targets SS TT FF; scan shift 18 chains; power-up from unknown and random starts; GDS merge; rate switch; clock duty 426.2 ps at SS (open row); hold buffers 1053 and 1771"
+release_1_0,2026-12-20 18:52,cb2410d,dalkey_ssr,hand-off,,,,,,,"make handoff at cb2410d on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.03 ps); both -fails targets fail as expected"
+release_1_0,2026-12-20 20:23,08c9d53,dalkey_ssr,DRC with further seeds,,,,,0,,"sign-off DRC alone, seeds 2 to 4 on the top and 2 to 8 on the port: no violation; at least 302 of 855 and 64 of 84 windows with the release run"

@@ -112,4 +112,24 @@ eco-attempt-%: FORCE
 	  -o $(ECO)/attempts/$*/final/ssr_port.gds -o $(ECO)/attempts/$*/top/final/dalkey_ssr.gds
 	$(MAKE) --no-print-directory port-final-timing PORT_WORK=$(ECO)/attempts/$* -o $(ECO)/attempts/$*/final/ssr_port.gds
 
+# Threshold voltages of the full-rate path, searched on a routed ECO port with its own extraction. The slew
+# at the port pin and the top's share of the rise-fall difference (top pin to port pin) at each corner
+# are those of the clock duty run of the attempt nand_tuned.
+ECO_SEARCH_SLEW := SS:10.8 TT:7.3 FF:5.9
+ECO_SEARCH_TOP := SS=-0.4,TT=0.2,FF=0.6
+ECO_SEARCH_CURRENT := R,SL,L,L,R
+
+.PHONY: eco-vt-search
+eco-vt-search:
+	mkdir -p $(ECO_PORT_WORK)/vt_search
+	for pair in $(ECO_SEARCH_SLEW); do \
+	  corner=$${pair%%:*}; \
+	  SEARCH_CORNER=$$corner SEARCH_SLEW=$${pair#*:} SEARCH_LIBS="$(call corner_libs,$${corner}) $(SRAM_LIB)" \
+	  SEARCH_DB=$(ECO_PORT_RESULTS)/6_final.odb SEARCH_SPEF=$(ECO_PORT_RESULTS)/6_final.spef \
+	  SEARCH_OUT=$(ECO_PORT_WORK)/vt_search/$$corner.csv $(PNR_RUN) eco/rate_mux/vt_search.tcl \
+	    > $(ECO_PORT_WORK)/vt_search/$$corner.log 2>&1 || { tail $(ECO_PORT_WORK)/vt_search/$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) eco/rate_mux/vt_rank.py $(ECO_SEARCH_TOP) $(ECO_SEARCH_CURRENT) \
+	  $(foreach pair,$(ECO_SEARCH_SLEW),$(ECO_PORT_WORK)/vt_search/$(firstword $(subst :, ,$(pair))).csv)
+
 endif
