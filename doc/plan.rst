@@ -592,11 +592,11 @@ stage's size and threshold voltage were chosen with the timer, for equal rise
 and fall delays from the top's pin at SS, TT and FF: the sizes with estimated
 wires, and the full-rate path's threshold voltages again on the routed ECO
 with its extraction. The
-same choice keeps each clock's delay from its port pin to the mux output within
-4 ps of release 1.0's. The lane inputs' budgets, the half-rate hold and the
+same choice keeps each clock's delay from its port pin to the mux output close
+to release 1.0's (run ``eco_rate_mux_duty``). The lane inputs' budgets, the half-rate hold and the
 shift-mode hold between the lane tree and the cclk tree were closed against
-those delays, and a faster path would take setup slack from the lane inputs at
-SS (20 ps in release 1.0).
+those delays, and a faster path would take setup slack from the port's
+full-rate paths at SS (20.1 ps in release 1.0).
 
 .. list-table:: Clock paths from the port pins to the lane tree's root
    :header-rows: 1

@@ -1,7 +1,7 @@
 # NAND-NAND rate mux and test mux. Each stage's size and threshold voltage are chosen so that the word
 # clock's rise and fall delays from the top's pin come out equal, and so that each clock's delay to the mux
-# output stays within 4 ps of release 1.0's, against which the lane inputs' budgets and shift-mode hold
-# were closed. The sizes come from the timer with estimated wires, the threshold voltages of the full-rate
+# output stays close to release 1.0's, against which the lane inputs' budgets and shift-mode hold were
+# closed. The sizes come from the timer with estimated wires, the threshold voltages of the full-rate
 # path from the timer on the routed ECO with its extraction. The clock buffers at the port pins change
 # threshold voltage only.
 set eco_cells {
