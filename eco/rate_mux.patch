@@ -10,7 +10,7 @@ diff -ruN a/rtl/ssr_clock_nand.sv b/rtl/ssr_clock_nand.sv
 +  output logic y
 +);
 +
-+  NAND2xp67_ASAP7_75t_R u_cell (
++  NAND2x1_ASAP7_75t_R u_cell (
 +    .A (a),
 +    .B (b),
 +    .Y (y)
@@ -101,7 +101,7 @@ diff -ruN a/rtl/ssr_rate_test_mux.sv b/rtl/ssr_rate_test_mux.sv
 +    .Y (functional_select)
 +  );
 +
-+  NAND2xp67_ASAP7_75t_R u_gate_clk (
++  NAND2x1_ASAP7_75t_R u_gate_clk (
 +    .A (clk),
 +    .B (functional_select),
 +    .Y (clock_n)
@@ -113,7 +113,7 @@ diff -ruN a/rtl/ssr_rate_test_mux.sv b/rtl/ssr_rate_test_mux.sv
 +    .Y (test_clock_n)
 +  );
 +
-+  NAND2xp67_ASAP7_75t_R u_cell (
++  NAND2x1_ASAP7_75t_R u_cell (
 +    .A (clock_n),
 +    .B (test_clock_n),
 +    .Y (clk_out)

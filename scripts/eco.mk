@@ -112,24 +112,50 @@ eco-attempt-%: FORCE
 	  -o $(ECO)/attempts/$*/final/ssr_port.gds -o $(ECO)/attempts/$*/top/final/dalkey_ssr.gds
 	$(MAKE) --no-print-directory port-final-timing PORT_WORK=$(ECO)/attempts/$* -o $(ECO)/attempts/$*/final/ssr_port.gds
 
-# Threshold voltages of the full-rate path, searched on a routed ECO port with its own extraction. The slew
-# at the port pin and the top's share of the rise-fall difference (top pin to port pin) at each corner
-# are those of the clock duty run of the attempt nand_tuned.
+# Flat timing of an attempt: its port netlist and extraction inside release 1.0's top as sign-off read it
+ECO_ATTEMPT_FLAT_MODES ?= full shift
+
+eco-attempt-flat-%: FORCE
+	rm -rf $(ECO)/attempts/$*/flat/inputs
+	mkdir -p $(addprefix $(ECO)/attempts/$*/flat/inputs/,ssr_port dalkey_ssr references)
+	cp -p $(ECO)/attempts/$*/final/ssr_port.v $(ECO)/attempts/$*/flat/inputs/ssr_port/final.v
+	cp -p $(BUILD)/signoff/dalkey_ssr/layout/final.v $(ECO)/attempts/$*/flat/inputs/dalkey_ssr/final.v
+	for corner in $(FLAT_CORNERS); do \
+	  cp -p $(ECO)/attempts/$*/results/asap7/ssr_port/base/6_final.spef \
+	    $(ECO)/attempts/$*/flat/inputs/ssr_port/$$corner.spef || exit 1; \
+	  cp -p $(BUILD)/signoff/dalkey_ssr/parasitics/$$corner.spef $(ECO)/attempts/$*/flat/inputs/dalkey_ssr/ || exit 1; \
+	  for mode in $(ECO_ATTEMPT_FLAT_MODES); do \
+	    $(PYTHON) scripts/signoff_sdc.py references $(BUILD)/signoff/dalkey_ssr/timing/$$mode/$$corner/effective.sdc \
+	      > $(ECO)/attempts/$*/flat/inputs/references/$${mode}_$$corner.txt || exit 1; \
+	  done; \
+	done
+	$(MAKE) --no-print-directory flat-timing FLAT_KEEP=1 FLAT=$(ECO)/attempts/$*/flat FLAT_MODES="$(ECO_ATTEMPT_FLAT_MODES)"
+
+# Sizes and threshold voltages of the rate mux's clock cells, searched on a routed ECO port with its own
+# extraction against release 1.0's port. The slew at the port pin and the top's share of the rise-fall
+# difference (top pin to port pin) at each corner are those of the clock duty runs.
 ECO_SEARCH_SLEW := SS:10.8 TT:7.3 FF:5.9
 ECO_SEARCH_TOP := SS=-0.4,TT=0.2,FF=0.6
-ECO_SEARCH_CURRENT := R,SL,L,L,R
+ECO_SEARCH := $(ECO_PORT_WORK)/cell_search
 
-.PHONY: eco-vt-search
-eco-vt-search:
-	mkdir -p $(ECO_PORT_WORK)/vt_search
+.PHONY: eco-cell-search
+eco-cell-search:
+	mkdir -p $(ECO_SEARCH)
 	for pair in $(ECO_SEARCH_SLEW); do \
 	  corner=$${pair%%:*}; \
-	  SEARCH_CORNER=$$corner SEARCH_SLEW=$${pair#*:} SEARCH_LIBS="$(call corner_libs,$${corner}) $(SRAM_LIB)" \
-	  SEARCH_DB=$(ECO_PORT_RESULTS)/6_final.odb SEARCH_SPEF=$(ECO_PORT_RESULTS)/6_final.spef \
-	  SEARCH_OUT=$(ECO_PORT_WORK)/vt_search/$$corner.csv $(PNR_RUN) eco/rate_mux/vt_search.tcl \
-	    > $(ECO_PORT_WORK)/vt_search/$$corner.log 2>&1 || { tail $(ECO_PORT_WORK)/vt_search/$$corner.log; exit 1; }; \
+	  for mode in full tclk; do \
+	    for level in reference search; do \
+	      db=$(ECO_PORT_RESULTS); [ $$level = reference ] && db=$(PORT_RESULTS); \
+	      SEARCH_CORNER=$$corner SEARCH_SLEW=$${pair#*:} SEARCH_LIBS="$(call corner_libs,$${corner}) $(SRAM_LIB)" \
+	      SEARCH_MODE=$$mode SEARCH_REFERENCE=$$([ $$level = reference ] && echo 1 || echo 0) \
+	      SEARCH_DB=$$db/6_final.odb SEARCH_SPEF=$$db/6_final.spef \
+	      SEARCH_OUT=$(ECO_SEARCH)/$${level}_$${mode}_$$corner.csv $(PNR_RUN) eco/rate_mux/cell_search.tcl \
+	        > $(ECO_SEARCH)/$${level}_$${mode}_$$corner.log 2>&1 \
+	        || { tail $(ECO_SEARCH)/$${level}_$${mode}_$$corner.log; exit 1; }; \
+	    done; \
+	  done; \
 	done
-	$(PYTHON) eco/rate_mux/vt_rank.py $(ECO_SEARCH_TOP) $(ECO_SEARCH_CURRENT) \
-	  $(foreach pair,$(ECO_SEARCH_SLEW),$(ECO_PORT_WORK)/vt_search/$(firstword $(subst :, ,$(pair))).csv)
+	$(PYTHON) eco/rate_mux/cell_rank.py --top $(ECO_SEARCH_TOP) --reference $(ECO_SEARCH)/reference_*.csv \
+	  --search $(ECO_SEARCH)/search_*.csv
 
 endif

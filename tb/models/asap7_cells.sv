@@ -51,16 +51,6 @@ module AO22x2_ASAP7_75t_R (
 
 endmodule
 
-module NAND2xp67_ASAP7_75t_R (
-  input  logic A,
-  input  logic B,
-  output logic Y
-);
-
-  assign Y = ~(A & B);
-
-endmodule
-
 module NAND2x1_ASAP7_75t_R (
   input  logic A,
   input  logic B,
