@@ -549,12 +549,13 @@ takes about two and a half periods of each word clock and up to one more of
 each for phase, under 10 ns, against the 1 us after which software gives up.
 
 The routed design misses this bound, and the miss stays listed in
-``signoff/pending`` (row ``rate_switch_phase``). The clock's falling edge
-passes the port's input buffer, the AND and OR cells and the AO22 test mux
-more slowly than its rising edge, by 18.9 ps at SS with tclk high, so the
-steady full-rate clock's low phase at the mux output is already 426.2 ps at
-SS, 436.0 ps at TT and 440.1 ps at FF on all eight ports, with or without a
-switch. Since the bound equals half a period exactly, no netlist with such a
+``signoff/pending`` (row ``rate_switch_phase``). In release 1.0 the clock's
+falling edge passes the port's input buffer, the AND and OR cells and the
+AO22 test mux more slowly than its rising edge, by 18.9 ps at SS with tclk
+high, so the steady full-rate clock's low phase at the mux output is already
+426.2 ps at SS, 436.0 ps at TT and 440.1 ps at FF on all eight ports, with or
+without a switch. Release 1.1 rebuilds the mux's cells for equal edges (see
+Rate mux ECO below) and comes within 0.6 ps of the bound. Since the bound equals half a period exactly, no netlist with such a
 path can meet it. The mux itself adds no shorter phase around a switch, as
 the rate-switch simulations with SDF at SS and FF show (429.2 and 440.2 ps
 around the switch and in the steady clock alike). The lane flops' shortest
@@ -588,15 +589,22 @@ output rises at the next, so each edge of the clock is pulled down in two of
 the four stages and pulled up in the other two. Where neighbouring stages have
 equal differences between their fall and rise delays, the differences cancel.
 They depend on each stage's load, input slew and threshold voltage, so each
-stage's size and threshold voltage were chosen with the timer, for equal rise
-and fall delays from the top's pin at SS, TT and FF: the sizes with estimated
-wires, and the full-rate path's threshold voltages again on the routed ECO
-with its extraction. The
-same choice keeps each clock's delay from its port pin to the mux output close
-to release 1.0's (run ``eco_rate_mux_duty``). The lane inputs' budgets, the half-rate hold and the
-shift-mode hold between the lane tree and the cclk tree were closed against
-those delays, and a faster path would take setup slack from the port's
-full-rate paths at SS (20.1 ps in release 1.0).
+stage's size and threshold voltage are chosen with the timer on the routed
+ECO and its extraction (``make eco-cell-search``), for equal rise and fall
+delays from the top's pin at SS, TT and FF.
+
+The same choice must leave each clock's arrival at the lane tree's root buffer
+where release 1.0 had it, because the lane inputs' budgets and the shift-mode
+hold between the lane tree and the cclk tree were closed against those
+arrivals. The point is the root buffer's output rather than the mux output,
+because the mux cell's drive sets the buffer's input slew and delay. The
+search keeps the full-rate clock's early arrival at SS within 4 ps of release
+1.0's (setup of the lane inputs), its late arrival at FF no later (their
+hold), and tclk's late arrival at FF no later and its early arrival within
+4 ps (shift-mode hold, which flat timing showed at +0.1 ps in release 1.0).
+A first choice that met the duty better drove the root buffer from an xp67
+cell, which made tclk 2.3 ps later at the lane registers and flat shift-mode
+hold negative at FF.
 
 .. list-table:: Clock paths from the port pins to the lane tree's root
    :header-rows: 1
@@ -605,29 +613,32 @@ full-rate paths at SS (20.1 ps in release 1.0).
      - Cells in order, with the input the clock takes
    * - ``lclk_full``
      - ``clkbuf_0_lclk_full`` (BUFx12f, RVT), ``u_and_full/u_cell`` A
-       (NAND2xp67, SLVT), ``u_or_rate/u_cell`` A (NAND2xp67, LVT),
-       ``u_test_mux/u_gate_clk`` A (NAND2xp67, LVT), ``u_test_mux/u_cell`` A
-       (NAND2xp67, RVT)
+       (NAND2x1, RVT), ``u_or_rate/u_cell`` A (NAND2xp67, RVT),
+       ``u_test_mux/u_gate_clk`` A (NAND2x1, RVT), ``u_test_mux/u_cell`` A
+       (NAND2x1, RVT)
    * - ``lclk_half``
      - ``clkbuf_0_lclk_half`` (BUFx12f, RVT), ``u_and_half/u_cell`` A
-       (NAND2xp67, RVT), ``u_or_rate/u_cell`` B, then as ``lclk_full``
+       (NAND2x1, RVT), ``u_or_rate/u_cell`` B, then as ``lclk_full``
    * - ``tclk``
      - ``clkbuf_0_tclk`` (BUFx12f, SLVT), ``u_test_mux/u_gate_tclk`` A
        (NAND2x1, SLVT), ``u_test_mux/u_cell`` B
 
-All names are under ``u_rate_mux``. The three clock buffers at the pins belong
-to release 1.0's clock tree and change only their threshold voltage, which
-keeps their layout and wires. The RTL instantiates the NAND cells in RVT, and
-the layout sets each cell's threshold voltage, as it does for every other
-cell.
+All names are under ``u_rate_mux``, except the three clock buffers at the
+pins, which belong to release 1.0's clock tree and change only their threshold
+voltage (LVT in release 1.0). That keeps their layout. The RTL instantiates
+NAND2x1 cells in RVT, and the layout downsizes the combiner and sets the tclk
+gate's threshold voltage, as it sizes every other cell.
 
 The mux's function does not change. The combiner gives
 ``NAND(NAND(lclk_full, on_full), NAND(lclk_half, on_half))``, which is the
 AND-OR of release 1.0. Each enable still changes on its own clock's falling
 edge, and while that clock is low its gate's output is held high whatever the
 enable does, so the combiner's output cannot move and the mux stays free of
-glitches. The enable flip-flops and synchronizers, which sit on the pin
-buffers' outputs, keep their cells and wires.
+glitches. The enable flip-flops and synchronizers keep their cells and
+places. The nets on the changed cells' pins are routed again, among them the
+pin buffers' outputs, which also clock those flip-flops, and the enables,
+which also feed the synchronizers of the other side and of the port
+registers.
 
 The test mux is ``NAND(NAND(rate clock, not test_mode), NAND(tclk, test_mode))``.
 In shift (``test_mode`` high) the first NAND is held high and tclk passes the
@@ -665,7 +676,21 @@ locked limits as release 1.0 and a ``[frozen]`` table whose start is release
 placement (no start cell moves or goes), and changes only the listed cells and
 nets. The top keeps everything of its own. Its goals bound the ECO's size: no
 start cell moved or removed, two cells added, the cells of the table resized,
-and only the nets of the table's cells routed again.
+and only the nets of the table's cells routed again. ``make signoff`` runs
+every own check of release 1.0 on the ECO's levels and on the patched RTL:
+flat timing in all modes and corners, the clock targets, the rate switch on
+the RTL and on the routed netlists with SDF, scan shift, the four-state and
+power-up runs, the merged GDS, the hold buffers and the clock duty.
+
+The ECO does not meet the bound either. The shortest phase at a mux output is
+444.9 ps at SS, 445.5 ps at TT and 445.1 ps at FF, in either state of tclk,
+against 426.2, 436.0 and 440.1 ps in release 1.0 (run ``eco_rate_mux_duty``).
+The stages' rise-fall differences change with the corner in different
+proportions, the timer's two delay sets differ by a few tenths of a
+picosecond, and the top's own wire adds -0.4 ps at SS and +0.6 ps at FF, so no
+choice of cells cancels the difference at every corner, while a bound of
+exactly half a period leaves nothing for it. The miss stays listed in
+``signoff/pending``.
 
 Budgets
 ~~~~~~~

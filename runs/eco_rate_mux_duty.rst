@@ -18,8 +18,10 @@ levels (``build/eco/attempts/NAME``): the ECO script with the cell table
 ``eco/rate_mux/NAME.tcl``, the flow's last stage and views, release 1.0's top
 merged on the result, then ``make clock-duty`` at SS, TT and FF with the
 flow's extraction of the port and sign-off's of the top, and the port's routed
-timing. The runs were made on 2026-12-20 between 22:37 and 22:50, with the
-scripts and tables of commit 04e5c26 and, for the final table, f4db8da.
+timing. The runs were made on 2026-12-20 between 22:37 and 23:20, with the
+scripts and tables of commit 04e5c26, the second pass with the table of
+f4db8da, and the third with that of 39edecd. The third was also timed flat in
+full and shift mode at SS, TT and FF (``make eco-attempt-flat-nand_tuned``).
 
 Attempts
 --------
@@ -40,13 +42,26 @@ Attempts
    -2.0 ps at FF).
 3. ``nand_tuned``: the structure of attempt 2, with each stage's size and
    threshold voltage chosen with the timer for equal rise and fall delays from
-   the top's pin, and for each clock's delay to the mux output close to
-   release 1.0's. The first pass chose sizes and threshold voltages with
-   estimated wires (low phase 444.2 ps at SS with the smallest pin
-   capacitances). The second pass kept the sizes and timed every threshold
-   voltage combination of the full-rate path on the routed ECO with its
-   extraction (``make eco-vt-search``, 243 combinations a corner), which chose
-   an SLVT gate and an LVT test mux gate. This is the released table.
+   the top's pin. It took three passes.
+
+   * The first pass chose sizes and threshold voltages with estimated wires,
+     keeping the delay from the port pin to the mux output near release
+     1.0's. It gave 444.2 ps at SS.
+   * The second pass kept the sizes and timed every threshold voltage
+     combination of the full-rate path on the routed ECO with its extraction.
+     It gave 445.1 ps at SS and TT and 445.4 ps at FF.
+   * The design review of the plan then timed the first pass flat and found
+     shift-mode hold at FF at -2.5 ps (u_port1, from the port registers on the
+     cclk tree to the lane formatter), where release 1.0 has +0.1 ps. The
+     NAND2xp67 mux cell drove the lane tree's root buffer with 28.4 ps of
+     slew against the AO22's 13.1 ps, which made tclk 2.3 ps later at the
+     lane registers. The second pass had the same mux cell and was not timed
+     flat. The third pass (``make eco-cell-search``) therefore searches sizes
+     and threshold voltages of every stage, and of the tclk path, and judges
+     each clock's arrival at the root buffer's output against release 1.0's:
+     the full-rate clock at most 4 ps earlier at SS and no later at FF, tclk
+     no later at FF and at most 4 ps earlier. Its best choice, nearly all x1
+     RVT cells, is the released table.
 
 On the way we also timed ``nand_fast``, the best of the first search without
 regard to delay (every stage LVT or SLVT). Its path was 31 ps faster, and the
@@ -117,7 +132,7 @@ brackets with its smallest. Release 1.0 is run ``rate_switch_phase``.
      - 445.2 (445.3)
      - 445.2 (445.3)
      - 20.1, 3.2
-   * - ``nand_tuned``
+   * - ``nand_tuned``, second pass
      - 445.1 (445.2)
      - 445.1 (445.2)
      - 445.1 (445.2)
@@ -125,36 +140,53 @@ brackets with its smallest. Release 1.0 is run ``rate_switch_phase``.
      - 445.4 (445.4)
      - 445.4 (445.4)
      - 19.3, 3.2
+   * - ``nand_tuned``, released
+     - 445.3 (444.9)
+     - 445.3 (444.9)
+     - 445.5 (445.5)
+     - 445.5 (445.5)
+     - 445.1 (445.1)
+     - 445.1 (445.1)
+     - 20.1, 3.5
 
-With ``nand_tuned`` the phases at the mux output are 445.1 ps high and
-445.8 ps low at SS, 445.1 and 445.9 ps at TT, and 445.5 and 445.4 ps at FF
-(port 0, largest pin capacitances). The shortest phase at a lane flop is
-442.1 ps at SS, 442.9 ps at TT and 441.4 ps at FF, against 421.7, 431.9 and
-435.9 ps in release 1.0: the clock tree behind the mux takes up to 4 ps more.
-The delays from the port pin to the mux output are 101.7 ps rising and
-101.8 ps falling at SS, where release 1.0 had 106.9 and 119.6 ps with tclk
-low (means over the eight ports). At TT and FF the rising delay is 3.7 and
-3.3 ps shorter than in release 1.0.
+The setup column is the port's own full-rate setup slack at SS and the hold
+column its tclk hold slack in shift mode at FF, both from the flow's routed
+timing with its extraction. Flat timing of the released table, with release
+1.0's top as sign-off read it, passes in full and shift mode at SS, TT and FF:
+setup +17.5 ps at SS in full mode (+21.6 ps in release 1.0), hold +5.7 ps at
+FF in full mode (+5.7 ps) and +1.2 ps at FF in shift mode (+0.1 ps).
+
+With the released table the phases at the mux output are 445.3 ps high and
+445.6 ps low at SS, 445.5 and 445.5 ps at TT, and 445.9 and 445.1 ps at FF,
+with the largest pin capacitances, and 444.9 ps at SS with the smallest. The
+shortest phase at a lane flop is 441.8 ps at SS, 442.5 ps at TT and 441.5 ps
+at FF, against 421.7, 431.9 and 435.9 ps in release 1.0: the clock tree behind
+the mux takes up to 4 ps more. The delays from the port pin to the mux output
+are 109.6 ps rising and 109.8 ps falling at SS, where release 1.0 had 106.9
+and 119.6 ps with tclk low (means over the eight ports).
 
 .. code-block:: text
 
-   lclk_full shortest phase at a mux output: 445.1 ps (tclk 0, u_port0/u_rate_mux/u_test_mux/u_cell/Y)   SS
-   lclk_full shortest phase at a mux output: 445.1 ps (tclk 0, u_port0/u_rate_mux/u_test_mux/u_cell/Y)   TT
-   lclk_full shortest phase at a mux output: 445.4 ps (tclk 0, u_port6/u_rate_mux/u_test_mux/u_cell/Y)   FF
+   lclk_full shortest phase at a mux output: 444.9 ps (tclk 0, u_port3/u_rate_mux/u_test_mux/u_cell/Y)   SS
+   lclk_full shortest phase at a mux output: 445.5 ps (tclk 0, u_port3/u_rate_mux/u_test_mux/u_cell/Y)   TT
+   lclk_full shortest phase at a mux output: 445.1 ps (tclk 0, u_port4/u_rate_mux/u_test_mux/u_cell/Y)   FF
 
 What limits it
 --------------
 
 The bound equals half the period exactly, so any difference between the
 rise and fall delays leaves one phase short. The remaining difference is
-0.4 ps at SS and TT and 0.1 ps at FF. Three things keep it from zero. The
+0.6 ps at SS, none at TT and 0.4 ps at FF. Three things keep it from zero. The
 stages' rise-fall differences change with the corner in different
 proportions, so a choice that cancels them at one corner leaves a few tenths
 of a picosecond at another. The timer's two delay sets (largest and smallest
-pin capacitances) differ by up to 0.5 ps in the difference. And the top's
+pin capacitances) differ by up to 0.7 ps in the difference. And the top's
 wire and buffer add their own, -0.4 ps at SS and +0.6 ps at FF, which differs
-slightly from port to port. The search's best combination that keeps the
-path's delay where it is predicts 0.34 ps, and the run measured 0.4 ps. The pending row ``rate_switch_phase`` stays, with 445.1 ps.
+slightly from port to port. Within the arrival limits above, the search's best
+choice predicts 0.63 ps, and the run measured 0.6 ps. Choices that ignore the
+arrivals reach 0.3 ps but cost up to 16 ps of the lane inputs' setup at SS or
+break shift-mode hold. The pending row ``rate_switch_phase`` stays, with
+444.9 ps.
 
 What was not tried or checked
 -----------------------------
@@ -163,8 +195,9 @@ What was not tried or checked
   They drive the mux's enable flip-flops and synchronizers as well as the
   gates, and without them those loads would hang on the top's wire, whose
   layout the ECO keeps. Their threshold voltage was chosen instead.
-* NAND sizes outside x1 and xp67 on the routed pass: a size change moves pin
-  shapes and needs new wires, while a threshold voltage change keeps them.
+* The search times sizes on the routed wires of the attempt it runs on, so a
+  size change is timed without the new wires it needs. The released table was
+  therefore routed and measured again, as above.
 * The attempts' port timing at corners other than those in the table, and the
   rate-switch simulation: only the released table goes through the sign-off
   runs and own checks of release 1.1.
