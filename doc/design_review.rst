@@ -8,6 +8,12 @@ the clock and power plans and the design's own hazards) and reported only
 faults that they could show with a failing case. Every finding was checked
 against the plan, and the plan was fixed. Findings 1 to 16 come from the review
 of the first plan and 17 to 20 from a second review of the revised plan.
+Findings 21 to 25 come from a review of the plan's section "Rate mux ECO
+(release 1.1)" by a reader with no part in the ECO, who worked a rate switch
+in each direction, test mode and shift, the power-up from the slowest mux
+starts, hold on the enable flops at FF and the pin names of the constraints
+and scripts through the section, the RTL patch and the ECO script, and timed
+the first cell choice flat.
 
 The covering runs are the bench runs named below and steps of the flow and of
 sign-off. The status column is updated as those runs land.
@@ -209,6 +215,70 @@ sign-off. The status column is updated as those runs land.
        (the sizing parameter), which takes a full frame of 8 stubs a lane.
      - bench run ``lane_burst``
      - passes, commit 48d610c; the design uses depth 8
+
+   * - 21
+     - high
+     - The ECO still misses the specification's pulse bound at the mux
+       output: with the first cell choice the shortest phase was 444.2 ps at
+       SS and 445.2 ps at TT and FF, because the top's own wire and the
+       corners move the rise-fall difference in different directions and the
+       bound leaves nothing for it. The section gave no measured figure.
+     - The plan and ``signoff/pending`` give release 1.1's figures and why no
+       choice of cells reaches the bound at every corner. The target is not
+       relaxed.
+     - ``make clock-duty`` on release 1.1's levels, runs
+       ``eco_rate_mux_duty`` and ``release_1_1``
+     - open, 444.9 ps at SS (row ``rate_switch_phase``)
+   * - 22
+     - high
+     - Flat shift-mode hold at FF fails with the first cell choice: -2.5 ps
+       from ``u_port1/u_regs`` (cclk tree) to the lane formatter (lane tree),
+       where release 1.0 has +0.1 ps. The NAND2xp67 mux cell drives the lane
+       tree's root buffer with twice the AO22's slew, so tclk reaches the lane
+       registers 2.3 ps later, and the delay check stopped at the mux output.
+     - The cells are chosen again against each clock's arrival at the root
+       buffer's output: tclk no later at FF, the full-rate clock no later at FF
+       and at most 4 ps earlier at SS. The mux cell is now NAND2x1.
+     - flat timing of release 1.1 in every mode and corner (``make signoff``),
+       run ``eco_rate_mux_duty`` (+1.2 ps)
+     - fixed, commit 39edecd
+   * - 23
+     - medium
+     - The section said each clock's delay to the mux output stays within
+       4 ps of release 1.0's. The falling edge was 13 ps faster at SS, and the
+       full-rate lane inputs lost 3.2 ps of flat setup.
+     - The section gives the limits the choice keeps at the root buffer and
+       names the run with the measured delays.
+     - run ``eco_rate_mux_duty``, flat timing of release 1.1
+     - fixed, commit 770bd75
+   * - 24
+     - lesser
+     - The section said the enable flip-flops and synchronizers keep their
+       cells and wires, but the pin buffers' outputs, the enables and
+       ``test_mode`` are routed again.
+     - The section names the rerouted nets, and the ECO's sign-off lists them
+       in its ``[frozen]`` table with a goal on their number.
+     - ``frozen`` and ``goals`` of the ECO port's sign-off
+     - fixed, commit 770bd75
+   * - 25
+     - medium
+     - The reviewed commit ran none of the own checks (rate switch, power-up,
+       four-state, flat timing) on release 1.1, which is how finding 22 went
+       unseen.
+     - ``make signoff`` runs every own check of release 1.0 on the ECO's
+       levels and on the patched RTL, and the section lists them.
+     - ``make signoff``, run ``release_1_1``
+     - fixed, commit 67c8a07
+
+The same review found these cases clean: the NAND combiner and test mux give
+the AND-OR's and AO22's logic with the same unknown-state behaviour; a rate
+switch in each direction on the patched RTL passes with 445.5 ps phases; the
+power-up bench from the slowest mux starts passes on the patched RTL and
+touches only names the patch keeps; tclk stops at its NAND in the functional
+modes; the clock gating check the timer infers on the NAND's enable pin holds
+as on the AND (40.8 against 40.6 ps of hold at FF); and every rate mux name in
+the constraints, scripts, benches and flow settings exists in the ECO's
+netlist with the stated polarity.
 
 Two points were raised and left as they were. The SRAM keeps a simulation
 model of our own, because the kit's Verilog model of ``fakeregfile_128x64``
