@@ -672,11 +672,15 @@ merged in and timed again on its views.
 
 Each level of release 1.1 has its own sign-off configuration, with the same
 locked limits as release 1.0 and a ``[frozen]`` table whose start is release
-1.0's routed DEF. The port keeps its ports, pins, pin order, outline and
-placement (no start cell moves or goes), and changes only the listed cells and
-nets. The top keeps everything of its own. Its goals bound the ECO's size: no
-start cell moved or removed, two cells added, the cells of the table resized,
-and only the nets of the table's cells routed again. ``make signoff`` runs
+1.0's routed layout. The port's starts from release 1.0's routed DEF: the port
+keeps its ports, pins, pin order, outline and placement (no start cell moves
+or goes), and changes only the listed cells and nets, and its goals bound the
+ECO's size (no start cell moved or removed, two cells added, seven resized,
+fourteen nets routed again). The top keeps everything of its own: its DEF is
+release 1.0's routed DEF itself, which the sign-off command will not compare
+with itself, so its table starts from release 1.0's final netlist and keeps
+the ports, netlist, clock tree and logic, with no cell added, removed or
+resized. ``make signoff`` runs
 every own check of release 1.0 on the ECO's levels and on the patched RTL:
 flat timing in all modes and corners, the clock targets, the rate switch on
 the RTL and on the routed netlists with SDF, scan shift, the four-state and
