@@ -13,6 +13,20 @@ dalkey_ssr,setup_slack_ns,0.067197
 dalkey_ssr,synth_cells,21004
 dalkey_ssr,timed_endpoints,49866
 dalkey_ssr,wire_length_um,324090
+dalkey_ssr_eco,bench_sector_stubs_per_crossing,48
+dalkey_ssr_eco,cell_area_um2,4807.14
+dalkey_ssr_eco,core_area_um2,79432.4
+dalkey_ssr_eco,die_area_um2,80196.2
+dalkey_ssr_eco,excepted_endpoints,498
+dalkey_ssr_eco,exceptions,14
+dalkey_ssr_eco,hold_slack_ns,0.003571
+dalkey_ssr_eco,max_delays_ns,1.341
+dalkey_ssr_eco,period_ns,0.891
+dalkey_ssr_eco,power_mw,72.4097
+dalkey_ssr_eco,setup_slack_ns,0.063677
+dalkey_ssr_eco,synth_cells,21004
+dalkey_ssr_eco,timed_endpoints,49866
+dalkey_ssr_eco,wire_length_um,324090
 ssr_port,bench_sector_stubs_per_crossing,48
 ssr_port,cell_area_um2,4332.93
 ssr_port,core_area_um2,6873.13
