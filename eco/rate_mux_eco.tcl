@@ -64,10 +64,15 @@ foreach entry $eco_cells {
   }
 }
 
+# The flat netlist keeps each hierarchical name as one name with escaped dividers, and so must new objects
+proc flat_name { name } {
+  string map {/ \\/} $name
+}
+
 proc connect { inst connections } {
   foreach { pin ref } $connections {
     if { ![info exists ::nets($ref)] } {
-      set net [odb::dbNet_create $::block [string range $ref 4 end]]
+      set net [odb::dbNet_create $::block [flat_name [string range $ref 4 end]]]
       $net setSigType SIGNAL
       set ::nets($ref) $net
     }
@@ -178,11 +183,11 @@ foreach entry $eco_cells {
       lappend changed $name
     }
     add {
-      set inst [odb::dbInst_create $block $master $ref]
+      set inst [odb::dbInst_create $block $master [flat_name $ref]]
       $inst setLocation [lindex $anchor 0] [lindex $anchor 1]
       $inst setPlacementStatus PLACED
       connect $inst $connections
-      lappend changed $ref
+      lappend changed [$inst getName]
     }
     default {
       fail "unknown action $action"
