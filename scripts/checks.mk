@@ -278,8 +278,9 @@ check-rate-switch-verilator:
 	  grep -E "RATE SWITCH (PASS|FAIL)" run.log || tail -20 run.log; \
 	  [ $$status -eq 0 ] && grep -q "^RATE SWITCH PASS" run.log
 
-# Proof that the port's mutant 28 (bit 1 of the aligner's bad-frame count inverted) is equivalent, with a
-# control change that must not prove
+# Proof that bit 1 of the aligner's bad-frame count inverted (the port's mutant 28 of release 1.0, 27 of
+# release 1.1) is equivalent, at the readers only and as the draw builds it, with control changes that must
+# not prove
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
 	mkdir -p $(CHECKS)/proofs

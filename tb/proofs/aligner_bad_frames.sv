@@ -2,6 +2,9 @@
 // start from zeros and see the same inputs, with scan_en at 0. A locked lane in the copy must hold the
 // count that the aligner holds under the map from 0, 1, 2, 3 to 2, 1, 0, 3. For the proof, that map and
 // every other register equal are asserted as well, so that induction closes in a few steps.
+// With HOLD_FEEDBACK the copy's hold path reads the inverted bit as well, so bit 1 toggles in every cycle
+// without a count update. Every frame has an even number of cycles (28, 14, or 32 across a rate change),
+// so the map is then the count with bit 1 XORed with bit 0 of the phase.
 module aligner_bad_frames_miter (
   input logic       clk,
   input logic       clear,
@@ -60,7 +63,11 @@ module aligner_bad_frames_miter (
     assert (u_golden.stubs_left == u_changed.stubs_left);
     assert (u_golden.stub_wait == u_changed.stub_wait);
     assert (u_golden.u_gate_stub.u_cell.enable_latched == u_changed.u_gate_stub.u_cell.enable_latched);
+`ifdef HOLD_FEEDBACK
+    assert (!u_golden.locked || u_changed.bad_frames == (u_golden.bad_frames ^ {u_golden.phase[0], 1'b0}));
+`else
     assert (!u_golden.locked || u_changed.bad_frames == 2'(2'd2 - u_golden.bad_frames));
+`endif
   end
 `endif
 

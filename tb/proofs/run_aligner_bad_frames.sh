@@ -1,8 +1,10 @@
 #!/bin/sh
-# Mutant 28 of the port's draw against the aligner: the proof must pass. The control, bit 0 inverted,
-# unlocks a lane after two bad frames: the same proof must not pass, and a search from zeros must find a
-# trace that breaks the count's map. Usage: run_aligner_bad_frames.sh WORK_FOLDER, with the RTL from
-# $RTL_FOLDER (rtl if unset)
+# Bit 1 of the aligner's bad-frame count inverted at the register output (release 1.0's mutant 28, release
+# 1.1's mutant 27) against the aligner: the proof must pass, once with the inversion at the readers only
+# (bit1) and once as the draw builds it, where the register's hold path reads the inverted bit too
+# (bit1_held). The control, bit 0 inverted, unlocks a lane after two bad frames: the same proofs must not
+# pass, and a search from zeros must find a trace that breaks the count's map. Usage:
+# run_aligner_bad_frames.sh WORK_FOLDER, with the RTL from $RTL_FOLDER (rtl if unset)
 set -u
 root=$(cd "$(dirname "$0")/../.." && pwd)
 work=$(realpath -m "$1")
@@ -33,4 +35,6 @@ run() {
 run bit1 prove PASS
 run bit0 prove UNKNOWN
 run bit0 search FAIL
+run bit1_held prove_held PASS
+run bit0_held prove_held UNKNOWN
 exit $status
