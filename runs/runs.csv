@@ -46,3 +46,4 @@ release_1_0,2026-12-20 18:35,08c9d53,dalkey_ssr,signoff (whole run with --releas
 release_1_0,2026-12-20 18:39,08c9d53,dalkey_ssr,own checks,21.6,,0.1,,,,"make signoff: every step passed (73 minutes); flat timing all modes and corners (hold +0.1 ps shift FF); clock targets SS TT FF; scan shift 18 chains; power-up from unknown and random starts; GDS merge; rate switch; clock duty 426.2 ps at SS (open row); hold buffers 1053 and 1771"
 release_1_0,2026-12-20 18:52,cb2410d,dalkey_ssr,hand-off,,,,,,,"make handoff at cb2410d on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.03 ps); both -fails targets fail as expected"
 release_1_0,2026-12-20 20:23,08c9d53,dalkey_ssr,DRC with further seeds,,,,,0,,"sign-off DRC alone, seeds 2 to 4 on the top and 2 to 8 on the port: no violation; at least 302 of 855 and 64 of 84 windows with the release run"
+eco_port_mutants,2026-12-21 00:35,6c9e0d1,ssr_port,mutant survivors of release 1.1,,,,,,,"draw 27 of 30, survivors 11 16 27; 27 proved equivalent as drawn (prove_held PASS at depth 6, control UNKNOWN); 11 not observable without delays; 16 unreachable in service, reachable in test mode, no test"
