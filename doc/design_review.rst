@@ -228,7 +228,7 @@ sign-off. The status column is updated as those runs land.
        relaxed.
      - ``make clock-duty`` on release 1.1's levels, runs
        ``eco_rate_mux_duty`` and ``release_1_1``
-     - open, 444.9 ps at SS (row ``rate_switch_phase``)
+     - open, 444.8 ps at SS (row ``rate_switch_phase``, run ``release_1_1``)
    * - 22
      - high
      - Flat shift-mode hold at FF fails with the first cell choice: -2.5 ps
@@ -240,7 +240,7 @@ sign-off. The status column is updated as those runs land.
        buffer's output: tclk no later at FF, the full-rate clock no later at FF
        and at most 4 ps earlier at SS. The mux cell is now NAND2x1.
      - flat timing of release 1.1 in every mode and corner (``make signoff``),
-       run ``eco_rate_mux_duty`` (+1.2 ps)
+       runs ``eco_rate_mux_duty`` (+1.2 ps) and ``release_1_1`` (+1.8 ps)
      - fixed, commit 39edecd
    * - 23
      - medium

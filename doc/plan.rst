@@ -555,7 +555,7 @@ AO22 test mux more slowly than its rising edge, by 18.9 ps at SS with tclk
 high, so the steady full-rate clock's low phase at the mux output is already
 426.2 ps at SS, 436.0 ps at TT and 440.1 ps at FF on all eight ports, with or
 without a switch. Release 1.1 rebuilds the mux's cells for equal edges (see
-Rate mux ECO below) and comes within 0.6 ps of the bound. Since the bound equals half a period exactly, no netlist with such a
+Rate mux ECO below) and comes within 0.7 ps of the bound. Since the bound equals half a period exactly, no netlist with such a
 path can meet it. The mux itself adds no shorter phase around a switch, as
 the rate-switch simulations with SDF at SS and FF show (429.2 and 440.2 ps
 around the switch and in the steady clock alike). The lane flops' shortest
@@ -687,8 +687,9 @@ the RTL and on the routed netlists with SDF, scan shift, the four-state and
 power-up runs, the merged GDS, the hold buffers and the clock duty.
 
 The ECO does not meet the bound either. The shortest phase at a mux output is
-444.9 ps at SS, 445.5 ps at TT and 445.1 ps at FF, in either state of tclk,
-against 426.2, 436.0 and 440.1 ps in release 1.0 (run ``eco_rate_mux_duty``).
+444.8 ps at SS, 445.4 ps at TT and 445.1 ps at FF, in either state of tclk,
+against 426.2, 436.0 and 440.1 ps in release 1.0 (runs ``release_1_1`` and
+``eco_rate_mux_duty``).
 The stages' rise-fall differences change with the corner in different
 proportions, the timer's two delay sets differ by a few tenths of a
 picosecond, and the top's own wire adds -0.4 ps at SS and +0.6 ps at FF, so no

@@ -185,8 +185,10 @@ wire and buffer add their own, -0.4 ps at SS and +0.6 ps at FF, which differs
 slightly from port to port. Within the arrival limits above, the search's best
 choice predicts 0.63 ps, and the run measured 0.6 ps. Choices that ignore the
 arrivals reach 0.3 ps but cost up to 16 ps of the lane inputs' setup at SS or
-break shift-mode hold. The pending row ``rate_switch_phase`` stays, with
-444.9 ps.
+break shift-mode hold. The release run of the same table (run
+``release_1_1``), timed with sign-off's extraction, measured 444.8 ps at SS,
+445.4 ps at TT and 445.1 ps at FF, and flat shift-mode hold +1.8 ps at FF. The
+pending row ``rate_switch_phase`` stays, with those figures.
 
 What was not tried or checked
 -----------------------------
