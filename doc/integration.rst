@@ -206,10 +206,12 @@ is exactly a 50% phase of ``lclk_full``, so any duty-cycle error of
 With ``test_mode`` at 1, every tree of the block runs from tclk: the column's
 cclk and hclk trees through test muxes at their roots, and each port's lane
 tree through the test mux behind its rate mux. The ports' cclk pins then carry
-tclk as well. The test muxes are plain AND-OR cells for a static select, so
-register contents are not kept across a change of ``test_mode``, and the block
-is reset after it leaves test mode. In service ``test_mode`` and ``scan_en``
-are held at 0.
+tclk as well. The test muxes are plain gates for a static select (AND-OR cells
+at the top, NAND cells in the ports from release 1.1), so register contents
+are not kept across a change of ``test_mode``, and the block is reset after it
+leaves test mode. In the functional modes a port's test mux holds tclk off its
+clock path, so tclk may run or stand at either level there. In service
+``test_mode`` and ``scan_en`` are held at 0.
 
 .. list-table:: Clock trees, the specification's targets
    :header-rows: 1
@@ -530,9 +532,11 @@ The views come from the layouts that sign-off judged. From a clean checkout::
    make signoff
    make handoff
 
-``make signoff`` builds both levels to GDS, runs the sign-off command on the
-port and then on the top, and runs the own checks. ``make handoff`` then writes
-the views into ``build/handoff/``, one folder a level (``ssr_port/`` and
+``make signoff`` builds release 1.1: release 1.0's layouts of both levels, the
+rate mux ECO on the port and release 1.0's top on the changed port. It runs the
+sign-off command on the ECO's port and then on its top, and runs the own
+checks. ``make handoff`` then writes the views of those levels into
+``build/handoff/``, one folder a level (``ssr_port/`` and
 ``dalkey_ssr/``), with ``manifest.tsv`` (size and sha256 of every file) and
 ``sources.txt`` (the databases read and each sign-off run's verdict). It stops
 before writing anything unless each level's sign-off run judged the layout and
@@ -621,17 +625,23 @@ cover.
 Open items
 ----------
 
-Release 1.0 (commit 08c9d53) is signed off at both levels by one ``make
+Release 1.1 (commit 2c01fd0) is signed off at both levels by one ``make
 signoff`` with the release bars, and the hand-off views come from that run
-(run ``release_1_0``). What stays open is listed in ``signoff/pending`` and in
-the README, section "Open items". For the chip these matter:
+(run ``release_1_1``). It is release 1.0 (commit 08c9d53, run
+``release_1_0``) with the rate mux ECO in every port, and the chip sees the
+same pins, abstract, outline and top layout. The port's timing views change
+only at the word clock and tclk pins, where the path to the lane tree now
+passes NAND cells. What stays open is listed in ``signoff/pending`` and in the
+README, section "Open items". For the chip these matter:
 
-* The full-rate word clock's low phase at each port's rate mux is 426.2 ps at
-  SS, under half a period (445.5 ps), because the clock path to the mux is
-  slower on its falling edge. The lane flops ask at most 97.1 ps of pulse
-  width, so their own checks hold with margin, but the specification's bound
-  is not met on the routed design.
-* Flat hold in shift mode at FF is +0.1 ps, inside a port, between its cclk
+* The full-rate word clock's shortest phase at each port's rate mux is
+  444.8 ps at SS, 445.4 ps at TT and 445.1 ps at FF, within 0.7 ps of half a
+  period (445.5 ps), in either state of tclk. In release 1.0 it was 426.2 ps
+  at SS. The lane flops ask at most 97.1 ps of pulse width, so their own
+  checks hold with margin, but the specification's bound is not met exactly
+  on the routed design, and any duty-cycle error of the word clock at the
+  block's pin adds to these figures.
+* Flat hold in shift mode at FF is +1.8 ps, inside a port, between its cclk
   and lane trees. The top's sign-off times the ports by their Liberty views,
   which carry no derate, and does not see it; only flat timing does.
 * All three corners use one extraction, as the kit gives one set of RC rules.
