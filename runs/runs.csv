@@ -46,4 +46,9 @@ release_1_0,2026-12-20 18:35,08c9d53,dalkey_ssr,signoff (whole run with --releas
 release_1_0,2026-12-20 18:39,08c9d53,dalkey_ssr,own checks,21.6,,0.1,,,,"make signoff: every step passed (73 minutes); flat timing all modes and corners (hold +0.1 ps shift FF); clock targets SS TT FF; scan shift 18 chains; power-up from unknown and random starts; GDS merge; rate switch; clock duty 426.2 ps at SS (open row); hold buffers 1053 and 1771"
 release_1_0,2026-12-20 18:52,cb2410d,dalkey_ssr,hand-off,,,,,,,"make handoff at cb2410d on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.03 ps); both -fails targets fail as expected"
 release_1_0,2026-12-20 20:23,08c9d53,dalkey_ssr,DRC with further seeds,,,,,0,,"sign-off DRC alone, seeds 2 to 4 on the top and 2 to 8 on the port: no violation; at least 302 of 855 and 64 of 84 windows with the release run"
-eco_port_mutants,2026-12-21 00:35,6c9e0d1,ssr_port,mutant survivors of release 1.1,,,,,,,"draw 27 of 30, survivors 11 16 27; 27 proved equivalent as drawn (prove_held PASS at depth 6, control UNKNOWN); 11 not observable without delays; 16 unreachable in service, reachable in test mode, no test"
+eco_port_mutants,2026-12-21 00:35,c4ec97c,ssr_port,mutant survivors of release 1.1,,,,,,,"draw 27 of 30, survivors 11 16 27; 27 proved equivalent as drawn (prove_held PASS at depth 6, control UNKNOWN); 11 not observable without delays; 16 unreachable in service, reachable in test mode, no test"
+eco_rate_mux_duty,2026-12-20 22:50,04e5c26,ssr_port,ECO attempts (clock duty at the mux output),,,,,,,"flow extraction, shortest phase at SS: aoi_test_mux 438.0 ps (tclk high; port setup -0.9 ps), nand_test_mux 440.7 ps (setup +7.3, tclk hold -2.0), nand_fast 441.5 ps (setup -12.1), nand_tuned first pass 444.2 ps; release 1.0 426.2 ps"
+eco_rate_mux_duty,2026-12-20 23:20,39edecd,ssr_port,ECO released table (clock duty and flat timing),20.1,,3.5,,,,"flow extraction: shortest phase 444.9 / 445.5 / 445.1 ps at SS TT FF in both tclk states; port setup and tclk hold of the flow's timing; flat setup +17.5 ps full SS, hold +1.2 ps shift FF; the review's -2.5 ps flat shift hold of the first pass is gone"
+release_1_1,2026-12-21 01:23,2c01fd0,ssr_port,signoff (whole run with --release),18.2,,3.0,,0,4333.0,"SIGNOFF PASS ssr_port_eco: 29 passed; release bars, record 16 of 16; frozen 17 of 17 (2 cells added, 7 resized, none moved, 14 nets rerouted); mutants 27 of 30; DRC 36 of 84 windows; release 1.0's layouts rebuilt with the same SHA-256"
+release_1_1,2026-12-21 01:57,2c01fd0,dalkey_ssr,signoff (whole run with --release),63.7,,3.6,,0,4807.1,"SIGNOFF PASS dalkey_ssr_eco: 31 passed; release bars, record 16 of 16; frozen 4 of 4 against release 1.0's netlist; levels on the ECO port's run; DRC 171 of 855 windows"
+release_1_1,2026-12-21 02:01,2c01fd0,dalkey_ssr,own checks,19.0,,1.8,,,,"make signoff: every step passed (90 minutes); flat timing all modes and corners (hold +1.8 ps shift FF); clock duty 444.8 / 445.4 / 445.1 ps at SS TT FF (open row); rate switch with SDF, steady 439.6 and 445.1 ps; scan shift 18 chains; power-up on the patched RTL; hold buffers 1053 and 1771"
