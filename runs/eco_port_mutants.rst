@@ -7,7 +7,7 @@ of 30 (90%, at least 85%), with survivors 11, 16 and 27. Each of the three is
 a change that release 1.0's draw also made, under another number. This record
 gives what each one does in the drawn netlist, whether the bench could see it
 at the port's or the top's pins, and what was added. It was made on
-2026-12-21 with the scripts of commit 6c9e0d1 and the RTL of ``make eco-rtl``,
+2026-12-21 with the scripts of commit c4ec97c and the RTL of ``make eco-rtl``,
 on one thread. No sign-off run was made for it.
 
 .. list-table::
