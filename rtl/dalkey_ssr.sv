@@ -471,6 +471,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram0 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[0]),
     .write_address (ram_write_address[0]),
     .write_data    (ram_write_data[0]),
@@ -504,6 +505,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram1 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[1]),
     .write_address (ram_write_address[1]),
     .write_data    (ram_write_data[1]),
@@ -537,6 +539,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram2 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[2]),
     .write_address (ram_write_address[2]),
     .write_data    (ram_write_data[2]),
@@ -570,6 +573,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram3 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[3]),
     .write_address (ram_write_address[3]),
     .write_data    (ram_write_data[3]),
@@ -603,6 +607,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram4 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[4]),
     .write_address (ram_write_address[4]),
     .write_data    (ram_write_data[4]),
@@ -636,6 +641,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram5 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[5]),
     .write_address (ram_write_address[5]),
     .write_data    (ram_write_data[5]),
@@ -669,6 +675,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram6 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[6]),
     .write_address (ram_write_address[6]),
     .write_data    (ram_write_data[6]),
@@ -702,6 +709,7 @@ module dalkey_ssr (
 
   ssr_bin_ram u_bin_ram7 (
     .clk           (cclk_root),
+    .scan_en       (scan_en),
     .write_enable  (ram_write_enable[7]),
     .write_address (ram_write_address[7]),
     .write_data    (ram_write_data[7]),
