@@ -368,3 +368,6 @@ include scripts/handoff.mk
 
 # Release 1.1: the rate mux ECO and its levels
 include scripts/eco.mk
+
+# Where the power goes, from the sign-off runs of both levels
+include scripts/power.mk

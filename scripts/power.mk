@@ -1,0 +1,37 @@
+# Where the power goes: a top and a port sign-off run by group, SRAM, module, and the clock loads that
+# toggle without need. TOP_SIGNOFF and PORT_SIGNOFF are shared with flat timing and the hand-off, which set
+# their defaults to one level's pair; the ECO's targets set both to the _eco runs.
+POWER := $(BUILD)/power
+POWER_BROKEN := $(POWER)/broken
+POWER_REPORT := $(POWER)/power_breakdown.rst
+
+power_breakdown = $(PYTHON) scripts/power_breakdown.py $(1) $(2)
+
+.PHONY: power-breakdown power-breakdown-fails
+
+power-breakdown:
+	mkdir -p $(POWER)
+	$(call power_breakdown,$(TOP_SIGNOFF),$(PORT_SIGNOFF)) > $(POWER_REPORT).part
+	mv $(POWER_REPORT).part $(POWER_REPORT)
+	cat $(POWER_REPORT)
+
+# Broken runs: the top without the SRAM clock pins in its activity, and with its instance table cut off
+# mid-line. Each copy links the run's other files, which are only read.
+power-breakdown-fails:
+	rm -rf $(POWER_BROKEN)
+	mkdir -p $(POWER_BROKEN)/activity/activity $(POWER_BROKEN)/instances/power
+	for run in activity instances; do \
+	  ln -s $(abspath $(TOP_SIGNOFF))/report.json $(abspath $(TOP_SIGNOFF))/layout $(POWER_BROKEN)/$$run/; \
+	done
+	ln -s $(abspath $(TOP_SIGNOFF))/power $(POWER_BROKEN)/activity/
+	ln -s $(abspath $(TOP_SIGNOFF))/activity $(POWER_BROKEN)/instances/
+	ln -s $(abspath $(TOP_SIGNOFF))/power/* $(POWER_BROKEN)/instances/power/
+	rm $(POWER_BROKEN)/instances/power/instances.tsv
+	sed -f tests/cases/activity_no_sram_clocks.sed $(TOP_SIGNOFF)/activity/activity.tcl \
+	  > $(POWER_BROKEN)/activity/activity/activity.tcl
+	sed -f tests/cases/instances_cut_off.sed $(TOP_SIGNOFF)/power/instances.tsv \
+	  > $(POWER_BROKEN)/instances/power/instances.tsv
+	$(call expect_failure,$(call power_breakdown,$(POWER_BROKEN)/activity,$(PORT_SIGNOFF)) \
+	  > $(POWER_BROKEN)/activity.txt 2>&1,no activity for u_bin_ram[0-7]/u_sram/[rw]clk,$(POWER_BROKEN)/activity.txt)
+	$(call expect_failure,$(call power_breakdown,$(POWER_BROKEN)/instances,$(PORT_SIGNOFF)) \
+	  > $(POWER_BROKEN)/instances.txt 2>&1,instances.tsv:[0-9]*: 5 columns,$(POWER_BROKEN)/instances.txt)
