@@ -33,51 +33,6 @@ foreach net [$block getNets] {
   }
 }
 
-# Each memory gets a buffer of its own at its clock pins, fed from the tree MEMORY_CLOCK_LEVELS levels
-# above the nearest leaf. Its two clock pins load 50 fF, more than a leaf can take on top of its registers.
-# The memory then clocks a little ahead of the bin writer's registers, which covers most of its 50 ps of
-# hold at the inputs, while its read data still leaves late enough for the registers behind it.
-set memory_pins [dict create]
-foreach iterm $::memory_clock_pins {
-  dict lappend memory_pins [$iterm getInst] $iterm
-}
-dict for { memory iterms } $memory_pins {
-  lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach { net place } $leaves {
-    lassign $place found leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  set feed $best
-  for { set level 0 } { $level < $::env(MEMORY_CLOCK_LEVELS) } { incr level } {
-    set driver [driver_iterm $feed]
-    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set feed [net_of [$driver getInst] A]
-  }
-  set name "clkbuf_memory_[regsub -all {\W} [plain_name [$memory getName]] _]"
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)] $name]
-  set net [odb::dbNet_create $block ${name}_net]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-  }
-  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
-  $buffer setPlacementStatus PLACED
-  puts [format "Memory clock of %s: %s on %s, beside the leaf %s" [plain_name [$memory getName]] $name \
-    [$feed getName] [$best getName]]
-}
-global_connect
-detailed_placement
-
 set ::clock_tree_built 1
 
 # Ports against the column
@@ -101,6 +56,96 @@ foreach inst [$block getInsts] {
   }
 }
 set column_mean [expr { [tcl::mathop::+ {*}$column_times] / [llength $column_times] }]
+
+# Memory clocks
+# Each memory gets a buffer of its own for its two clock gates, fed from the register tree at the level
+# whose arrival puts the memory's clock pins nearest MEMORY_CLOCK_LEAD ahead of the column's registers.
+# That covers most of the memory's 50 ps of hold at its inputs, while its read data still leaves late
+# enough for the registers behind it. A fixed number of levels above the nearest leaf missed this by up
+# to 150 ps, because the leaves sit at different depths of the tree.
+proc memory_arrival { memory } {
+  set latest ""
+  foreach pin $::env(MEMORY_CLOCK_PINS) {
+    set arrival [lindex [rise_arrival [get_pins [plain_name [$memory getName]]/$pin]] 2]
+    if { $arrival ne "" && ($latest eq "" || $arrival > $latest) } {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+set memory_target [expr { $column_mean - $::env(MEMORY_CLOCK_LEAD) }]
+set memory_pins [dict create]
+foreach { memory iterm } $::memory_clock_pins {
+  dict lappend memory_pins $memory $iterm
+}
+dict for { memory iterms } $memory_pins {
+  lassign [[lindex $iterms 0] getAvgXY] found x y
+  set best ""
+  set best_distance 1e12
+  foreach { net place } $leaves {
+    lassign $place found leaf_x leaf_y
+    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
+    if { $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+
+  # Nets of the same polarity from the leaf up to the root
+  set feeds {}
+  set inverted 0
+  set feed $best
+  while { 1 } {
+    if { !$inverted } {
+      lappend feeds $feed
+    }
+    set driver [driver_iterm $feed]
+    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [set master [[[$driver getInst] getMaster] getName]]] } {
+      break
+    }
+    if { [string match INV* $master] } {
+      set inverted [expr { !$inverted }]
+    }
+    set feed [net_of [$driver getInst] A]
+  }
+
+  set name "clkbuf_memory_[regsub -all {\W} [plain_name [$memory getName]] _]"
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(MEMORY_CLOCK_BUFFER)] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+  }
+  $buffer setLocation [expr { int($x) }] [expr { int($y) }]
+  $buffer setPlacementStatus PLACED
+
+  # Up the tree until the memory clocks ahead of its target, then the nearer of the last two
+  set chosen ""
+  set chosen_arrival ""
+  foreach feed $feeds {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrival [memory_arrival $memory]
+    if { $chosen eq "" || abs($arrival - $memory_target) < abs($chosen_arrival - $memory_target) } {
+      set chosen $feed
+      set chosen_arrival $arrival
+    }
+    if { $arrival <= $memory_target } {
+      break
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $chosen
+  puts [format "Memory clock of %s: %s on %s, %d levels above the leaf %s, %.1f ps against a target of %.1f ps" \
+    [plain_name [$memory getName]] $name [$chosen getName] [lsearch $feeds $chosen] [$best getName] \
+    $chosen_arrival $memory_target]
+}
+global_connect
+detailed_placement
+estimate_parasitics -placement
 
 proc port_register_mean { p } {
   set pin [get_pins u_port$p/cclk]
