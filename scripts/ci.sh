@@ -37,7 +37,11 @@ signoff_early() {
   signoff run "$config" -j "$threads" --early "$database" --out "$out" -v
 }
 
-# Function: lock, design, testbench, mutants and coverage of the top, lock and design of the port
+# The released RTL: the rate mux ECO's patch applied to a copy of the RTL
+step eco-rtl make --no-print-directory eco-rtl THREADS="$threads"
+
+# Function: lock, design, testbench, mutants and coverage of the top on the released RTL, lock and design
+# of the port
 step top-function signoff_only signoff/dalkey_ssr.toml lock,design,bench,mutants,coverage build/signoff/ci-top-function
 step port-design signoff_only signoff/ssr_port.toml lock,design build/signoff/ci-port-design
 
@@ -56,8 +60,7 @@ step port-early signoff_early signoff/ssr_port.toml build/flow/ssr_port/place/ss
 step top-synthesis make --no-print-directory top-synth THREADS="$threads"
 step top-early signoff_early signoff/dalkey_ssr.toml build/flow/dalkey_ssr/synth/dalkey_ssr.v build/signoff/ci-top-early
 
-# Release 1.1: the rate mux ECO's patched RTL, and the lock and design checks of its port
-step eco-rtl make --no-print-directory eco-rtl THREADS="$threads"
+# Lock and design checks of the released port
 step eco-port-design signoff_only signoff/ssr_port_eco.toml lock,design build/signoff/ci-eco-port-design
 
 echo

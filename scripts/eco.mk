@@ -1,14 +1,11 @@
-# Release 1.1: the rate mux ECO on release 1.0's routed port, and release 1.0's top merged and timed again
-# on the changed port. The ECO's RTL is release 1.0's with eco/rate_mux.patch applied, in a copy.
+# The rate mux ECO of release 1.1 on release 1.0's routed port, which the top stands on. The ECO's RTL is the
+# RTL with eco/rate_mux.patch applied, in a copy.
 ECO := $(BUILD)/eco
 ECO_RTL := $(ECO)/rtl
 ECO_CELLS ?= eco/rate_mux/nand_tuned.tcl
 ECO_PORT_WORK ?= $(ECO)/ssr_port
 ECO_PORT_RESULTS = $(ECO_PORT_WORK)/results/asap7/ssr_port/base
 ECO_PORT_FINAL = $(ECO_PORT_WORK)/final
-ECO_TOP_WORK ?= $(ECO)/dalkey_ssr
-ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/dalkey_ssr/base
-ECO_TOP_FINAL = $(ECO_TOP_WORK)/final
 
 # New cells go into free sites within 1.08 um and one row of the test mux; the fill there is taken out
 # and put back around them.
@@ -27,7 +24,7 @@ endef
 # and top work folders, and must not see the rules that build them.
 ifeq ($(PORT_WORK),$(FLOW_BUILD)/ssr_port)
 
-.PHONY: eco-rtl eco-port eco-top eco-levels FORCE
+.PHONY: eco-rtl eco-port FORCE
 FORCE:
 
 # Patched RTL
@@ -69,67 +66,14 @@ $(ECO_PORT_FINAL)/ssr_port.gds: $(ECO_PORT_WORK).sha
 	cp $(ECO_PORT_RESULTS)/6_final.v $(@D)/ssr_port.v
 	cp $(ECO_PORT_RESULTS)/6_final.gds $@
 
-# Views of the changed port. The top keeps its layout, so the abstract must not change.
+# Views of the changed port. Its abstract must equal release 1.0's, which the top's floorplan was made for.
 $(ECO_PORT_WORK)/views/ssr_port.lef: $(ECO_PORT_FINAL)/ssr_port.gds
 	$(MAKE) --no-print-directory port-views PORT_WORK=$(ECO_PORT_WORK) -o $<
 	cmp $@ $(PORT_VIEWS)/ssr_port.lef || { echo "the ECO changed the port's abstract"; exit 1; }
 
-# Top: release 1.0's routed top on the changed port's views and GDS, merged and timed again. Its netlist,
-# placement and wiring stay, so its database, DEF, netlist and parasitics are copies.
-eco-top: $(ECO_TOP_FINAL)/timing/shift_FF.txt
-
-ECO_TOP_FILES := 6_final.odb 6_final.def 6_final.v 6_final.spef 6_final.sdc 6_final.gds
-ECO_PORT_VIEW_FILES := ssr_port.lef ssr_port_SS.lib ssr_port_TT.lib ssr_port_FF.lib
-
-$(ECO_TOP_FINAL)/dalkey_ssr.gds: $(ECO_PORT_WORK)/views/ssr_port.lef $(TOP_FINAL)/dalkey_ssr.gds
-	rm -rf $(ECO_TOP_WORK)
-	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_WORK)/port $(@D)
-	cp -p $(addprefix $(TOP_RESULTS)/,$(ECO_TOP_FILES)) $(ECO_TOP_RESULTS)
-	cp -p $(TOP_FINAL)/dalkey_ssr.def $(TOP_FINAL)/dalkey_ssr.v $(@D)
-	cp -p $(addprefix $(ECO_PORT_WORK)/views/,$(ECO_PORT_VIEW_FILES)) $(ECO_PORT_FINAL)/ssr_port.gds $(ECO_TOP_WORK)/port
-	$(PYTHON_EXE) scripts/gds_merge.py $(ECO_TOP_RESULTS)/6_final.gds ssr_port $(ECO_TOP_WORK)/port/ssr_port.gds $@
-
-$(ECO_TOP_FINAL)/timing/shift_FF.txt: $(ECO_TOP_FINAL)/dalkey_ssr.gds
-	$(MAKE) --no-print-directory top-final-timing TOP_WORK=$(ECO_TOP_WORK) PORT_WORK=$(ECO_PORT_WORK) -o $<
-
-# Attempts at the duty: each cell table of eco/rate_mux/ on its own copy of both levels, timed at the port
-# and measured flat by the clock duty check, with the extraction of the flow's last stage
+# The points between the port's clock pins and the mux output where the clock duty check measures
 ECO_DUTY_POINTS := and:u_rate_mux/u_and_%/u_cell/Y or:u_rate_mux/u_or_rate/u_cell/Y \
   gate:u_rate_mux/u_test_mux/u_gate_clk/Y
-ECO_DUTY_POINTS_aoi_test_mux := and:u_rate_mux/u_and_%/u_cell/Y or:u_rate_mux/u_or_rate/u_cell/Y \
-  gate:u_rate_mux/u_test_mux/u_gate/Y
-
-eco-attempt-%: FORCE
-	$(MAKE) --no-print-directory eco-top ECO_CELLS=eco/rate_mux/$*.tcl ECO_PORT_WORK=$(ECO)/attempts/$* \
-	  ECO_TOP_WORK=$(ECO)/attempts/$*/top
-	mkdir -p $(ECO)/attempts/$*/extracted/parasitics
-	for corner in SS TT FF; do \
-	  ln -sf ../../results/asap7/ssr_port/base/6_final.spef $(ECO)/attempts/$*/extracted/parasitics/$$corner.spef; \
-	done
-	$(MAKE) --no-print-directory clock-duty PORT_WORK=$(ECO)/attempts/$* TOP_WORK=$(ECO)/attempts/$*/top \
-	  PORT_SIGNOFF=$(ECO)/attempts/$*/extracted CHECKS=$(ECO)/attempts/$*/checks \
-	  CLOCK_DUTY_POINTS="$(or $(ECO_DUTY_POINTS_$*),$(ECO_DUTY_POINTS))" \
-	  -o $(ECO)/attempts/$*/final/ssr_port.gds -o $(ECO)/attempts/$*/top/final/dalkey_ssr.gds
-	$(MAKE) --no-print-directory port-final-timing PORT_WORK=$(ECO)/attempts/$* -o $(ECO)/attempts/$*/final/ssr_port.gds
-
-# Flat timing of an attempt: its port netlist and extraction inside release 1.0's top as sign-off read it
-ECO_ATTEMPT_FLAT_MODES ?= full shift
-
-eco-attempt-flat-%: FORCE
-	rm -rf $(ECO)/attempts/$*/flat/inputs
-	mkdir -p $(addprefix $(ECO)/attempts/$*/flat/inputs/,ssr_port dalkey_ssr references)
-	cp -p $(ECO)/attempts/$*/final/ssr_port.v $(ECO)/attempts/$*/flat/inputs/ssr_port/final.v
-	cp -p $(BUILD)/signoff/dalkey_ssr/layout/final.v $(ECO)/attempts/$*/flat/inputs/dalkey_ssr/final.v
-	for corner in $(FLAT_CORNERS); do \
-	  cp -p $(ECO)/attempts/$*/results/asap7/ssr_port/base/6_final.spef \
-	    $(ECO)/attempts/$*/flat/inputs/ssr_port/$$corner.spef || exit 1; \
-	  cp -p $(BUILD)/signoff/dalkey_ssr/parasitics/$$corner.spef $(ECO)/attempts/$*/flat/inputs/dalkey_ssr/ || exit 1; \
-	  for mode in $(ECO_ATTEMPT_FLAT_MODES); do \
-	    $(PYTHON) scripts/signoff_sdc.py references $(BUILD)/signoff/dalkey_ssr/timing/$$mode/$$corner/effective.sdc \
-	      > $(ECO)/attempts/$*/flat/inputs/references/$${mode}_$$corner.txt || exit 1; \
-	  done; \
-	done
-	$(MAKE) --no-print-directory flat-timing FLAT_KEEP=1 FLAT=$(ECO)/attempts/$*/flat FLAT_MODES="$(ECO_ATTEMPT_FLAT_MODES)"
 
 # Sizes and threshold voltages of the rate mux's clock cells, searched on a routed ECO port with its own
 # extraction against release 1.0's port. The slew at the port pin and the top's share of the rise-fall

@@ -18,7 +18,7 @@ HANDOFF_UNCOMPARED := bc0,rst_core_n,rst_lane_n
 
 .PHONY: handoff handoff-levels handoff-inputs handoff-port handoff-top handoff-compare
 
-# The release's levels: the ECO's for release 1.1, release 1.0's with RELEASE=1.0
+# The release's levels: the ECO's port and the top
 handoff:
 	$(MAKE) --no-print-directory handoff-levels $(LEVELS)
 

@@ -1,6 +1,6 @@
 # Where the power goes: a top and a port sign-off run by group, SRAM, module, and the clock loads that
 # toggle without need. TOP_SIGNOFF and PORT_SIGNOFF are shared with flat timing and the hand-off, which set
-# their defaults to one level's pair; the ECO's targets set both to the _eco runs.
+# their defaults to one level's pair; make signoff sets both to the release's runs.
 POWER := $(BUILD)/power
 POWER_BROKEN := $(POWER)/broken
 POWER_REPORT := $(POWER)/power_breakdown.rst

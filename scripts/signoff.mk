@@ -17,35 +17,24 @@ TOP_SIGNOFF_THREADS ?= 12
 RTL_CHECKS := check-four-state-fails check-power-up-fails check-power-up-worst-fails check-mutant-proofs
 LAYOUT_CHECKS := own-checks check-floorplan check-floorplan-top check-bumps check-gds-merge check-gds-merge-fails \
   check-scan-shift-port check-scan-shift-top rate-switch hold-buffers
-JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails
+JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-breakdown-fails
 
 # Levels made elsewhere
 # The checks run on other layout folders, sign-off runs and RTL when PORT_WORK, TOP_WORK, PORT_SIGNOFF,
 # TOP_SIGNOFF and RTL_FOLDER name them, and write to CHECKS, SCAN_SHIFT, FLAT, PORT_CHECKS and TOP_CHECKS.
-# A level changed after routing keeps no stage databases, so it names PORT_FLOORPLAN_DB, PORT_PLACED_DB,
-# TOP_PLACED_DB and VT_TOP_DEF. These layout files are prerequisites of the checks with rules that would
-# rebuild them: pass each with -o. Make hands no -o down to the sub-makes that rate-switch starts, but none
-# of those takes a layout file with a rule. $(1) port work folder, $(2) top work folder.
-layout_prerequisites = $(patsubst $(PORT_WORK)/%,$(1)/%,$(PORT_RESULTS)/3_place.odb) \
-  $(patsubst $(TOP_WORK)/%,$(2)/%,$(TOP_RESULTS)/3_place.odb $(TOP_DEF) $(TOP_FINAL)/dalkey_ssr.gds)
-ECO_OLD_FILES = $(call layout_prerequisites,$(BUILD)/eco/ssr_port,$(BUILD)/eco/dalkey_ssr)
+# A level changed after routing keeps no stage databases, so it names PORT_FLOORPLAN_DB and PORT_PLACED_DB,
+# and its placed database, which has a rule that would build it, goes to make with -o.
 
-# Release: 1.1 (the default) builds release 1.0's layouts, applies the rate mux ECO, and signs off and checks
-# the ECO's levels. RELEASE=1.0 signs off and checks release 1.0's layouts.
-RELEASE ?= 1.1
-ifeq ($(RELEASE),1.0)
-PORT_CONFIG := signoff/ssr_port.toml
-TOP_CONFIG := signoff/dalkey_ssr.toml
-LEVELS :=
-else
+# Release 1.2: release 1.0's port with the rate mux ECO (release 1.1's port), and the top built anew from
+# the RTL with the memories' clock gates. The port's checks run on the ECO's port, and the RTL checks on the
+# patched RTL. Releases 1.0 and 1.1 build from their own commits (README).
+RELEASE := 1.2
 PORT_CONFIG := signoff/ssr_port_eco.toml
-TOP_CONFIG := signoff/dalkey_ssr_eco.toml
-LEVELS = PORT_WORK=$(ECO_PORT_WORK) TOP_WORK=$(ECO_TOP_WORK) PORT_SIGNOFF=$(BUILD)/signoff/ssr_port_eco \
-  TOP_SIGNOFF=$(BUILD)/signoff/dalkey_ssr_eco CHECKS=$(ECO)/checks SCAN_SHIFT=$(ECO)/scan_shift FLAT=$(ECO)/flat \
-  RTL_FOLDER=$(ECO_RTL) PORT_FLOORPLAN_DB=$(PORT_RESULTS)/2_floorplan.odb \
-  PORT_PLACED_DB=$(ECO_PORT_RESULTS)/6_final.odb TOP_PLACED_DB=$(ECO_TOP_RESULTS)/6_final.odb \
-  VT_TOP_DEF=$(TOP_DEF) CLOCK_DUTY_POINTS="$(ECO_DUTY_POINTS)" $(addprefix -o ,$(ECO_OLD_FILES))
-endif
+TOP_CONFIG := signoff/dalkey_ssr.toml
+LEVELS = PORT_WORK=$(ECO_PORT_WORK) PORT_SIGNOFF=$(BUILD)/signoff/ssr_port_eco \
+  TOP_SIGNOFF=$(BUILD)/signoff/dalkey_ssr RTL_FOLDER=$(ECO_RTL) PORT_FLOORPLAN_DB=$(PORT_RESULTS)/2_floorplan.odb \
+  PORT_PLACED_DB=$(ECO_PORT_RESULTS)/6_final.odb CLOCK_DUTY_POINTS="$(ECO_DUTY_POINTS)" \
+  -o $(ECO_PORT_RESULTS)/3_place.odb
 
 # $(1) step, $(2) make goals run one after another in a serial make, $(3) the levels' variables, if any
 define signoff_step
@@ -72,10 +61,8 @@ define signoff_command
 	fi
 endef
 
-.PHONY: signoff signoff-1.0 signoff-steps step-port-layout step-port-signoff step-top-layout step-top-signoff \
-  step-rtl-checks step-layout-checks step-judged-checks step-eco-layout step-eco-rtl signoff-layouts
-signoff-1.0:
-	$(MAKE) --no-print-directory signoff RELEASE=1.0
+.PHONY: signoff signoff-steps step-port-layout step-port-signoff step-top-layout step-top-signoff \
+  step-rtl-checks step-layout-checks step-judged-checks step-eco-port step-eco-rtl signoff-layouts
 
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
@@ -88,44 +75,44 @@ signoff:
 
 signoff-steps: step-rtl-checks step-port-signoff step-top-signoff step-layout-checks step-judged-checks
 
-# The ECO's RTL is patched before its checks start
-ifeq ($(RELEASE),1.0)
-step-rtl-checks:
-	$(call signoff_step,rtl-checks,$(RTL_CHECKS))
-else
+# The patched RTL comes before its checks
 step-eco-rtl:
 	$(call signoff_step,eco-rtl,eco-rtl)
 
 step-rtl-checks: step-eco-rtl
 	$(call signoff_step,rtl-checks,$(RTL_CHECKS),$(LEVELS))
-endif
 
 step-port-layout:
 	$(call signoff_step,port-layout,port-final port-views)
 
-step-top-layout: step-port-layout
+# The rate mux ECO on release 1.0's port
+step-eco-port: step-port-layout
+	$(call signoff_step,eco-port,eco-port)
+
+step-top-layout: step-eco-port
 	$(call signoff_step,top-layout,top-port-views top-place top-def top-final)
-
-# The ECO on both layouts of release 1.0
-step-eco-layout: step-top-layout
-	$(call signoff_step,eco-layout,eco-port eco-top)
-
-LEVELS_BUILT := $(if $(filter 1.0,$(RELEASE)),step-top-layout,step-eco-layout)
-PORT_BUILT := $(if $(filter 1.0,$(RELEASE)),step-port-layout,step-eco-layout step-eco-rtl)
 
 # The top's levels check reads the port's verdict, and the top takes exactly the views and the GDS that
 # the port's run judged
-step-port-signoff: $(PORT_BUILT)
+step-port-signoff: step-eco-port step-eco-rtl
 	$(call signoff_command,port-signoff,$(PORT_CONFIG),$(PORT_SIGNOFF_THREADS))
 
-step-top-signoff: step-port-signoff $(PORT_BUILT) $(LEVELS_BUILT)
+step-top-signoff: step-port-signoff step-top-layout step-eco-rtl
 	$(call signoff_command,top-signoff,$(TOP_CONFIG),$(TOP_SIGNOFF_THREADS))
 
-step-layout-checks: $(LEVELS_BUILT)
+step-layout-checks: step-top-layout step-eco-rtl
 	$(call signoff_step,layout-checks,$(LAYOUT_CHECKS),$(LEVELS))
 
 # Flat timing and the clock duty read both sign-off runs' parasitics
 step-judged-checks: step-top-signoff
 	$(call signoff_step,judged-checks,$(JUDGED_CHECKS),$(LEVELS))
 
-signoff-layouts: port-final port-views top-place top-final
+signoff-layouts: port-final port-views eco-port top-place top-final
+
+# The frame of release 1.1's routed top for the [frozen] table of the top's configuration. RELEASE_1_1_DEF
+# names that DEF, build/eco/dalkey_ssr/final/dalkey_ssr.def in a build of release 1.1's commit.
+.PHONY: signoff-frame
+signoff-frame:
+	test -n "$(RELEASE_1_1_DEF)" || { echo "RELEASE_1_1_DEF names no DEF"; exit 1; }
+	$(PYTHON) scripts/frame_def.py $(RELEASE_1_1_DEF) --macro ssr_port --macro fakeregfile_128x64 \
+	  --source "the routed top of release 1.1 (run release_1_1, commit 2c01fd0)" > signoff/frozen/dalkey_ssr_release_1_1.def

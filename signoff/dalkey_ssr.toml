@@ -1,6 +1,6 @@
-# Top level: implementation side of the sign-off configuration
+# Top level, release 1.2: built from the RTL with the memories' clock gates, on release 1.1's port
 include = ["signoff/dalkey_ssr.limits.toml", "signoff/dalkey_ssr_bumps.toml", "signoff/dalkey_ssr_checks.toml"]
-design = "designs/dalkey_ssr.json"
+design = "designs/dalkey_ssr_eco.json"
 patience = 4
 
 [files]
@@ -8,10 +8,23 @@ synth = "build/flow/dalkey_ssr/synth/dalkey_ssr.v"
 def = "build/flow/dalkey_ssr/final/dalkey_ssr.def"
 gds = "build/flow/dalkey_ssr/final/dalkey_ssr.gds"
 
-# The port's views and GDS as the top's layout was built on them (its flow copies
-# them from the port's run), so that a later port run leaves them alone
+# The port of the rate mux ECO, whose own run judged these views and GDS. The top's flow copies them from
+# that port's folder, so that a later port run leaves them alone.
 [[macro]]
 name = "ssr_port"
 lef = "build/flow/dalkey_ssr/port/ssr_port.lef"
 gds = "build/flow/dalkey_ssr/port/ssr_port.gds"
 lib = { slow = "build/flow/dalkey_ssr/port/ssr_port_SS.lib", typical = "build/flow/dalkey_ssr/port/ssr_port_TT.lib", fast = "build/flow/dalkey_ssr/port/ssr_port_FF.lib" }
+report = "build/signoff/ssr_port_eco/report.json"
+
+# The chip's floorplan takes release 1.2 as it took release 1.1: same die, rows, pins and pin order
+[frozen]
+start = "signoff/frozen/dalkey_ssr_release_1_1.def"
+keep = ["placement", "pins", "pin_order", "outline"]
+reason = "release 1.2 is laid out anew on release 1.1's floorplan; the start is the die, rows, macros and pins of release 1.1's routed top, which scripts/frame_def.py cut from it"
+
+# The plan's prediction for the workload with the memories' clocks gated (section "Power recovery
+# (release 1.2)" of the design plan)
+[[goal]]
+figure = "power_mw"
+max = 28.0

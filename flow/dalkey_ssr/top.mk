@@ -10,23 +10,26 @@ TOP_SDC_HALF ?= constraints/dalkey_ssr_half.sdc
 TOP_CONSTRAINTS := $(wildcard constraints/dalkey_ssr_*.sdc)
 TOP_RTL := $(RTL)
 
-# The port's views and GDS are copied in once and kept, so that a port run in progress does not change the
-# top under a running step. make top-port-views takes them again.
+# The top stands on release 1.1's port: release 1.0's routed port with the rate mux ECO (scripts/eco.mk).
+# Its views and GDS are copied in once and kept, so that a port run in progress does not change the top
+# under a running step. make top-port-views takes them again.
 TOP_PORT := $(TOP_WORK)/port
 TOP_PORT_FILES := ssr_port.lef ssr_port_SS.lib ssr_port_TT.lib ssr_port_FF.lib ssr_port.gds
+TOP_PORT_SOURCE = $(ECO_PORT_WORK)/views
+TOP_PORT_SOURCE_GDS = $(ECO_PORT_FINAL)/ssr_port.gds
 
 $(addprefix $(TOP_PORT)/,$(filter-out ssr_port.gds,$(TOP_PORT_FILES))):
 	mkdir -p $(@D)
-	cp -p $(PORT_VIEWS)/$(@F) $@
+	cp -p $(TOP_PORT_SOURCE)/$(@F) $@
 
 $(TOP_PORT)/ssr_port.gds:
 	mkdir -p $(@D)
-	cp -p $(PORT_FINAL)/ssr_port.gds $@
+	cp -p $(TOP_PORT_SOURCE_GDS) $@
 
 .PHONY: top-port-views
 top-port-views:
 	mkdir -p $(TOP_PORT)
-	cp -p $(addprefix $(PORT_VIEWS)/,$(filter-out ssr_port.gds,$(TOP_PORT_FILES))) $(PORT_FINAL)/ssr_port.gds $(TOP_PORT)
+	cp -p $(addprefix $(TOP_PORT_SOURCE)/,$(filter-out ssr_port.gds,$(TOP_PORT_FILES))) $(TOP_PORT_SOURCE_GDS) $(TOP_PORT)
 	ls -l --time-style=+%H:%M $(addprefix $(TOP_PORT)/,$(TOP_PORT_FILES))
 
 .PHONY: top-synth top-floorplan top-gp top-place top-timing top-image top-def
