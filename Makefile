@@ -371,3 +371,6 @@ include scripts/eco.mk
 
 # Where the power goes, from the sign-off runs of both levels
 include scripts/power.mk
+
+# Gated memory clocks against the ungated macro
+include scripts/memory_clocks.mk
