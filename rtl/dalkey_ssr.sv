@@ -860,6 +860,7 @@ module dalkey_ssr (
     .response_rdata  (response_rdata),
     .clk             (cclk_root),
     .rst             (core_reset),
+    .scan_en         (scan_en),
     .port_select     (port_select),
     .top_select      (top_select),
     .bus_write       (bus_write),

@@ -161,7 +161,19 @@ module ssr_bin_writer (
   assign early_event = judge_valid & local_enable & ~in_window & early;
   assign overflow_event = judge_valid & local_enable & in_window & (count_now == BIN_SIZE);
 
-  always_ff @(posedge clk) begin
+  // The counts change only in a cycle that judges a stub, clears bins, flushes
+  // or resets, so they load behind a gate opened by those registers. The store
+  // itself comes too late in the cycle for the gate.
+  logic count_clock;
+
+  ssr_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (judge_valid | bin_clear | local_flush | rst),
+    .test_enable (scan_en),
+    .gclk        (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
     for (int entry = 0; entry < 32; entry++) begin
       if (rst || local_flush || (bin_clear && bin_index == entry[4:1])) begin
         fill_count[entry] <= '0;

@@ -23,6 +23,7 @@ module ssr_reg_bridge (
   // cclk side
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
   output logic [7:0]  port_select,
   output logic        top_select,
   output logic        bus_write,
@@ -184,7 +185,19 @@ module ssr_reg_bridge (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Only an access reads the answers. The gate opens with the request, so
+  // that every cycle of an access sees the data of the cycle before, as an
+  // ungated register would.
+  logic answer_clock;
+
+  ssr_clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      (request_seen | (bus_state != BUS_IDLE)),
+    .test_enable (scan_en),
+    .gclk        (answer_clock)
+  );
+
+  always_ff @(posedge answer_clock) begin
     answer_rdata <= port_rdata;
   end
 
