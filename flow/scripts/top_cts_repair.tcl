@@ -42,27 +42,33 @@ set ::clock_tree_built 1
 # buffers in front of its cclk pin.
 read_mode_sdc $::env(POST_CTS_SDC)
 estimate_parasitics -placement
-set column_times {}
-foreach inst [$block getInsts] {
-  if { ![is_flop_master [$inst getMaster]] || [$inst findITerm CLK] eq "NULL" } {
-    continue
-  }
-  set clock_net [[$inst findITerm CLK] getNet]
-  if { $clock_net ne "NULL" && [clock_root_name [clock_root_net $clock_net]] eq $::env(MEMORY_CLOCK_ROOT) } {
-    set arrival [rise_arrival [get_pins [plain_name [$inst getName]]/CLK]]
-    if { $arrival ne "" } {
-      lappend column_times [lindex $arrival 2]
+
+proc column_mean_arrival {} {
+  set times {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { ![is_flop_master [$inst getMaster]] || [$inst findITerm CLK] eq "NULL" } {
+      continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if { $clock_net ne "NULL" && [clock_root_name [clock_root_net $clock_net]] eq $::env(MEMORY_CLOCK_ROOT) } {
+      set arrival [rise_arrival [get_pins [plain_name [$inst getName]]/CLK]]
+      if { $arrival ne "" } {
+        lappend times [lindex $arrival 2]
+      }
     }
   }
+  return [expr { [tcl::mathop::+ {*}$times] / [llength $times] }]
 }
-set column_mean [expr { [tcl::mathop::+ {*}$column_times] / [llength $column_times] }]
 
 # Memory clocks
-# Each memory gets a buffer of its own for its two clock gates, fed from the register tree at the level
-# whose arrival puts the memory's clock pins nearest MEMORY_CLOCK_LEAD ahead of the column's registers.
-# That covers most of the memory's 50 ps of hold at its inputs, while its read data still leaves late
-# enough for the registers behind it. A fixed number of levels above the nearest leaf missed this by up
-# to 150 ps, because the leaves sit at different depths of the tree.
+# Each memory gets a small buffer of its own for its two clock gates, fed from the register tree at the
+# level whose arrival puts the memory's clock pins nearest MEMORY_CLOCK_LEAD ahead of the column's
+# registers. That covers most of the memory's 50 ps of hold at its inputs, while its read data still
+# leaves late enough for the registers behind it. A fixed number of levels above the nearest leaf missed
+# this by up to 150 ps, because the leaves sit at different depths of the tree. The nets within
+# MEMORY_CLOCK_ROOT_LEVELS of the root are left out: loaded with several feeds, they slowed the edges of
+# half the tree. The taps load the tree and move the registers, so the levels are chosen a second time
+# once every memory hangs on it.
 proc memory_arrival { memory } {
   set latest ""
   foreach pin $::env(MEMORY_CLOCK_PINS) {
@@ -74,11 +80,33 @@ proc memory_arrival { memory } {
   return $latest
 }
 
-set memory_target [expr { $column_mean - $::env(MEMORY_CLOCK_LEAD) }]
+# Up the tree until the memory clocks ahead of the target, then the nearer of the last two
+proc choose_memory_feed { memory buffer feeds target } {
+  set chosen ""
+  set chosen_arrival ""
+  foreach feed $feeds {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $feed
+    estimate_parasitics -placement
+    set arrival [memory_arrival $memory]
+    if { $chosen eq "" || abs($arrival - $target) < abs($chosen_arrival - $target) } {
+      set chosen $feed
+      set chosen_arrival $arrival
+    }
+    if { $arrival <= $target } {
+      break
+    }
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $chosen
+  return [list $chosen $chosen_arrival]
+}
+
 set memory_pins [dict create]
 foreach { memory iterm } $::memory_clock_pins {
   dict lappend memory_pins $memory $iterm
 }
+set memory_taps {}
 dict for { memory iterms } $memory_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
   set best ""
@@ -92,14 +120,12 @@ dict for { memory iterms } $memory_pins {
     }
   }
 
-  # Nets of the same polarity from the leaf up to the root
-  set feeds {}
+  # Nets of the same polarity from the leaf up, short of the root's levels
+  set chain {}
   set inverted 0
   set feed $best
   while { 1 } {
-    if { !$inverted } {
-      lappend feeds $feed
-    }
+    lappend chain $feed $inverted
     set driver [driver_iterm $feed]
     if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [set master [[[$driver getInst] getMaster] getName]]] } {
       break
@@ -108,6 +134,16 @@ dict for { memory iterms } $memory_pins {
       set inverted [expr { !$inverted }]
     }
     set feed [net_of [$driver getInst] A]
+  }
+  set feeds {}
+  set usable [expr { [llength $chain] / 2 - $::env(MEMORY_CLOCK_ROOT_LEVELS) }]
+  foreach { net odd } [lrange $chain 0 [expr { 2 * $usable - 1 }]] {
+    if { !$odd } {
+      lappend feeds $net
+    }
+  }
+  if { [llength $feeds] == 0 } {
+    lappend feeds $best
   }
 
   set name "clkbuf_memory_[regsub -all {\W} [plain_name [$memory getName]] _]"
@@ -120,32 +156,24 @@ dict for { memory iterms } $memory_pins {
   }
   $buffer setLocation [expr { int($x) }] [expr { int($y) }]
   $buffer setPlacementStatus PLACED
+  lappend memory_taps $memory $buffer $feeds $best
+}
 
-  # Up the tree until the memory clocks ahead of its target, then the nearer of the last two
-  set chosen ""
-  set chosen_arrival ""
-  foreach feed $feeds {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $feed
-    estimate_parasitics -placement
-    set arrival [memory_arrival $memory]
-    if { $chosen eq "" || abs($arrival - $memory_target) < abs($chosen_arrival - $memory_target) } {
-      set chosen $feed
-      set chosen_arrival $arrival
-    }
-    if { $arrival <= $memory_target } {
-      break
-    }
+foreach pass { first second } {
+  set column_mean [column_mean_arrival]
+  set memory_target [expr { $column_mean - $::env(MEMORY_CLOCK_LEAD) }]
+  foreach { memory buffer feeds leaf } $memory_taps {
+    lassign [choose_memory_feed $memory $buffer $feeds $memory_target] chosen arrival
+    puts [format "Memory clock of %s, %s pass: %s on %s, %d levels above the leaf %s, %.1f ps against a target of %.1f ps" \
+      [plain_name [$memory getName]] $pass [$buffer getName] [$chosen getName] [lsearch $feeds $chosen] \
+      [$leaf getName] $arrival $memory_target]
   }
-  [$buffer findITerm A] disconnect
-  [$buffer findITerm A] connect $chosen
-  puts [format "Memory clock of %s: %s on %s, %d levels above the leaf %s, %.1f ps against a target of %.1f ps" \
-    [plain_name [$memory getName]] $name [$chosen getName] [lsearch $feeds $chosen] [$best getName] \
-    $chosen_arrival $memory_target]
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
+set column_mean [column_mean_arrival]
+puts [format "Column registers at %.1f ps on average with the memories on the tree" $column_mean]
 
 proc port_register_mean { p } {
   set pin [get_pins u_port$p/cclk]
