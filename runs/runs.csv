@@ -53,4 +53,4 @@ release_1_1,2026-12-21 01:23,2c01fd0,ssr_port,signoff (whole run with --release)
 release_1_1,2026-12-21 01:57,2c01fd0,dalkey_ssr,signoff (whole run with --release),63.7,,3.6,,0,4807.1,"SIGNOFF PASS dalkey_ssr_eco: 31 passed; release bars, record 16 of 16; frozen 4 of 4 against release 1.0's netlist; levels on the ECO port's run; DRC 171 of 855 windows"
 release_1_1,2026-12-21 02:01,2c01fd0,dalkey_ssr,own checks,19.0,,1.8,,,,"make signoff: every step passed (90 minutes); flat timing all modes and corners (hold +1.8 ps shift FF); clock duty 444.8 / 445.4 / 445.1 ps at SS TT FF (open row); rate switch with SDF, steady 439.6 and 445.1 ps; scan shift 18 chains; power-up on the patched RTL; hold buffers 1053 and 1771"
 release_1_1,2026-12-21 02:12,2c01fd0,dalkey_ssr,hand-off,,,,,,,"make handoff on the release build: 50 files of the ECO's levels; 9 derated models within 1 ps of flat timing (worst -0.03 ps); both -fails targets fail as expected; the port's LEF equals release 1.0's"
-power_release_1_1,2026-12-21 05:06,6f5be95,dalkey_ssr,power breakdown of the release_1_1 sign-off runs,,,,,,,"72.41 mW at TT on the workload: SRAM clock pins 48.30 mW (66.7%), ports 13.82, top cells 9.25, SRAM other pins and leakage 1.04; the SRAM clocks only in cycles with their enable high would save 46.05 mW; 340 clock loads used in under 10% of cycles; make power-breakdown-fails fails on both broken inputs"
+power_release_1_1,2026-12-21 05:06,fd36125,dalkey_ssr,power breakdown of the release_1_1 sign-off runs,,,,,,,"72.41 mW at TT on the workload: SRAM clock pins 48.30 mW (66.7%), ports 13.82, top cells 9.25, SRAM other pins and leakage 1.04; the SRAM clocks only in cycles with their enable high would save 46.05 mW; 340 clock loads used in under 10% of cycles; make power-breakdown-fails fails on both broken inputs"
