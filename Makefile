@@ -374,3 +374,6 @@ include scripts/power.mk
 
 # Gated memory clocks against the ungated macro
 include scripts/memory_clocks.mk
+
+# Gated register clocks against ungated copies, and their timing on a routed top
+include scripts/register_gates.mk
