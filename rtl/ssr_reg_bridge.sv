@@ -185,20 +185,28 @@ module ssr_reg_bridge (
     end
   end
 
-  // Only an access reads the answers. The gate opens with the request, so
-  // that every cycle of an access sees the data of the cycle before, as an
-  // ungated register would.
-  logic answer_clock;
+  // Only an access reads the answers. Each port's answer loads behind a gate
+  // of its own, which then drives only registers near that port. The gates
+  // open in the cycle the request is first seen and stay open through the
+  // access, so that every cycle of an access sees the data of the cycle
+  // before, as an ungated register would.
+  logic answer_enable;
 
-  ssr_clock_gate u_answer_gate (
-    .clk         (clk),
-    .enable      (request_seen | (bus_state != BUS_IDLE)),
-    .test_enable (scan_en),
-    .gclk        (answer_clock)
-  );
+  assign answer_enable = (request_seen & (bus_state == BUS_IDLE)) | (bus_state == BUS_ACCESS);
 
-  always_ff @(posedge answer_clock) begin
-    answer_rdata <= port_rdata;
+  for (genvar port = 0; port < 8; port++) begin : gen_answer
+    logic answer_clock;
+
+    ssr_clock_gate u_answer_gate (
+      .clk         (clk),
+      .enable      (answer_enable),
+      .test_enable (scan_en),
+      .gclk        (answer_clock)
+    );
+
+    always_ff @(posedge answer_clock) begin
+      answer_rdata[port] <= port_rdata[port];
+    end
   end
 
   always_comb begin

@@ -1,2 +1,2 @@
-# The answer gate opened one cycle late, with the bus state instead of the synchronized request
-s/\.enable      (request_seen | (bus_state != BUS_IDLE)),/.enable      (bus_state != BUS_IDLE),/
+# The answer gates opened one cycle late, by the access state alone
+s/assign answer_enable = (request_seen \& (bus_state == BUS_IDLE)) | (bus_state == BUS_ACCESS);/assign answer_enable = (bus_state == BUS_ACCESS);/

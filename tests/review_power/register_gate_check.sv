@@ -84,7 +84,7 @@ endmodule
 module answer_gate_check (
   input logic        clk,
   input logic        rst,
-  input logic        answer_clock,
+  input logic        answer_enable,
   input logic [1:0]  bus_state,
   input logic [7:0]  port_ack,
   input logic [31:0] port_rdata [8],
@@ -101,8 +101,10 @@ module answer_gate_check (
   longint      cycles = 0;
   longint      edges = 0;
 
-  always @(posedge answer_clock) begin
-    edges += reset_seen;
+  always @(posedge clk) begin
+    if (answer_enable === 1'b1) begin
+      edges += reset_seen;
+    end
   end
 
   always @(posedge clk) begin
