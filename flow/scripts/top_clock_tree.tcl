@@ -7,7 +7,8 @@ set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_TREE_BUFFERS) -root_buf $::env(
 # memory clock pin sits behind a clock gate of its own: the gate's clock pin is taken off cclk, so that the
 # gate and its pin stay out of the tree, and goes back onto the register tree after it is built
 # (top_cts_repair.tcl). A memory clock pin without a gate would be taken off itself. ::memory_clock_pins
-# pairs each memory with the pins taken off for it.
+# pairs each memory with the pins taken off for it. The gate becomes MEMORY_CLOCK_GATE_CELL, whose delay
+# into the memory's pin is half that of the RTL's ICGx2 in RVT.
 set ::memory_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne $::env(MEMORY_MASTER) } {
@@ -21,6 +22,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       foreach driver [$net getITerms] {
         if { [$driver isOutputSignal] && [string match $::env(MEMORY_CLOCK_GATE) \
             [[[$driver getInst] getMaster] getName]] } {
+          [$driver getInst] swapMaster [[ord::get_db] findMaster $::env(MEMORY_CLOCK_GATE_CELL)]
           set taken [[$driver getInst] findITerm CLK]
         }
       }

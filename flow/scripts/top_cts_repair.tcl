@@ -66,9 +66,9 @@ proc column_mean_arrival {} {
 # registers. That covers most of the memory's 50 ps of hold at its inputs, while its read data still
 # leaves late enough for the registers behind it. A fixed number of levels above the nearest leaf missed
 # this by up to 150 ps, because the leaves sit at different depths of the tree. The nets within
-# MEMORY_CLOCK_ROOT_LEVELS of the root are left out: loaded with several feeds, they slowed the edges of
-# half the tree. The taps load the tree and move the registers, so the levels are chosen a second time
-# once every memory hangs on it.
+# MEMORY_CLOCK_ROOT_LEVELS of the root are left out: loaded with several feeds, a net near the root slowed
+# the edges of half the tree. The taps load the tree and move the registers, so the levels are chosen a
+# second time once every memory hangs on it.
 proc memory_arrival { memory } {
   set latest ""
   foreach pin $::env(MEMORY_CLOCK_PINS) {
