@@ -7,7 +7,7 @@ MEMORY_CLOCK_TESTS ?= workload resets age_window lane_burst
 # A bench run passes on its PASS line and exit status, with the report of all eight memories
 define memory_bench_run
 	mkdir -p $(MEMORY_CLOCKS)/$(1)
-	sh tests/review_power/file_list.sh $(1) > $(MEMORY_CLOCKS)/$(1)/files.f
+	sh tests/clock_gates/file_list.sh $(1) > $(MEMORY_CLOCKS)/$(1)/files.f
 	(cd $(MEMORY_CLOCKS)/$(1) && rm -f run.log && $(call SIM_BENCH,files.f,dalkey_ssr_tb,$(SIM_SEED)) \
 	  $(SIM_ONE_THREAD) > run.log 2>&1) || { tail -20 $(MEMORY_CLOCKS)/$(1)/run.log; exit 1; }
 	grep -q "^BENCH PASS" $(MEMORY_CLOCKS)/$(1)/run.log
@@ -22,7 +22,7 @@ check-memory-clocks:
 	test -n '$(value SIM_BENCH)' && test -n '$(value SIM_ONE_THREAD)' \
 	  || { echo "the tool include defines no SIM_BENCH or SIM_ONE_THREAD"; exit 1; }
 	mkdir -p $(MEMORY_CLOCKS)/unit
-	sh tests/review_power/file_list.sh unit > $(MEMORY_CLOCKS)/unit/files.f
+	sh tests/clock_gates/file_list.sh unit > $(MEMORY_CLOCKS)/unit/files.f
 	(cd $(MEMORY_CLOCKS)/unit && rm -f run.log && $(call SIM_BENCH,files.f,bin_memory_tb,$(SIM_SEED)) \
 	  $(SIM_ONE_THREAD) > run.log 2>&1) || { tail -20 $(MEMORY_CLOCKS)/unit/run.log; exit 1; }
 	grep -E "^bin memory|^BIN MEMORY PASS|^MEMORY CHECK" $(MEMORY_CLOCKS)/unit/run.log
@@ -35,7 +35,7 @@ check-memory-clocks-fails:
 	sed -f tests/cases/bin_ram_write_gate_on_read_enable.sed $(RTL_FOLDER)/ssr_bin_ram.sv \
 	  > $(MEMORY_CLOCKS_BROKEN)/ssr_bin_ram.sv
 	! cmp -s $(RTL_FOLDER)/ssr_bin_ram.sv $(MEMORY_CLOCKS_BROKEN)/ssr_bin_ram.sv
-	sh tests/review_power/file_list.sh unit rtl/ssr_bin_ram.sv=$(MEMORY_CLOCKS_BROKEN)/ssr_bin_ram.sv \
+	sh tests/clock_gates/file_list.sh unit rtl/ssr_bin_ram.sv=$(MEMORY_CLOCKS_BROKEN)/ssr_bin_ram.sv \
 	  > $(MEMORY_CLOCKS_BROKEN)/files.f
 	$(call expect_failure,(cd $(MEMORY_CLOCKS_BROKEN) && rm -f run.log \
 	  && $(call SIM_BENCH,files.f,bin_memory_tb,$(SIM_SEED)) $(SIM_ONE_THREAD) > run.log 2>&1),BIN MEMORY FAIL,$(MEMORY_CLOCKS_BROKEN)/run.log)
@@ -62,7 +62,7 @@ memory-timing:
 	      MEMORY_TIMING_DB=$(MEMORY_TIMING_LAYOUT)/results/asap7/dalkey_ssr/base/6_final.odb \
 	      MEMORY_TIMING_SPEF=$(MEMORY_TIMING_LAYOUT)/results/asap7/dalkey_ssr/base/6_final.spef \
 	      MEMORY_TIMING_SDC=$(abspath constraints/dalkey_ssr_$$mode.sdc) MEMORY_TIMING_OUT=$$out.txt \
-	      $(PNR_RUN) tests/review_power/memory_timing.tcl > $$out.log 2>&1 || status=1; \
+	      $(PNR_RUN) tests/clock_gates/memory_timing.tcl > $$out.log 2>&1 || status=1; \
 	    sed -n '1,/^$$/p' $$out.txt || status=1; \
 	  done; \
 	done; \
@@ -77,7 +77,7 @@ memory-tap-load:
 	    MEMORY_TIMING_PORT_LIB=$(MEMORY_TIMING_LAYOUT)/port/ssr_port_$$corner.lib \
 	    MEMORY_TIMING_DB=$(MEMORY_TIMING_LAYOUT)/results/asap7/dalkey_ssr/base/6_final.odb \
 	    MEMORY_TIMING_SDC=$(abspath constraints/dalkey_ssr_full.sdc) MEMORY_TIMING_RC=$(ASAP7)/setRC.tcl \
-	    $(PNR_RUN) tests/review_power/memory_tap_load.tcl > $(MEMORY_TIMING)/$(MEMORY_TIMING_NAME)_tap_load_$$corner.log 2>&1 \
+	    $(PNR_RUN) tests/clock_gates/memory_tap_load.tcl > $(MEMORY_TIMING)/$(MEMORY_TIMING_NAME)_tap_load_$$corner.log 2>&1 \
 	    || { tail $(MEMORY_TIMING)/$(MEMORY_TIMING_NAME)_tap_load_$$corner.log; exit 1; }; \
 	  grep "column registers" $(MEMORY_TIMING)/$(MEMORY_TIMING_NAME)_tap_load_$$corner.log || exit 1; \
 	done

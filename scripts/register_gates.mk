@@ -8,8 +8,8 @@ REGISTER_GATE_TESTS ?= workload resets ahb_errors constants
 # Ungated copies of both blocks, as release 1.1 clocked their registers; each substitution must have hit
 define ungated_copies
 	mkdir -p $(1)
-	sed -f tests/review_power/ungated_bin_writer.sed $(RTL_FOLDER)/ssr_bin_writer.sv > $(1)/ssr_bin_writer_ungated.sv
-	sed -f tests/review_power/ungated_reg_bridge.sed $(RTL_FOLDER)/ssr_reg_bridge.sv > $(1)/ssr_reg_bridge_ungated.sv
+	sed -f tests/clock_gates/ungated_bin_writer.sed $(RTL_FOLDER)/ssr_bin_writer.sv > $(1)/ssr_bin_writer_ungated.sv
+	sed -f tests/clock_gates/ungated_reg_bridge.sed $(RTL_FOLDER)/ssr_reg_bridge.sv > $(1)/ssr_reg_bridge_ungated.sv
 	grep -q "^module ssr_bin_writer_ungated (" $(1)/ssr_bin_writer_ungated.sv
 	grep -q "^module ssr_reg_bridge_ungated (" $(1)/ssr_reg_bridge_ungated.sv
 	! grep -q "posedge count_clock" $(1)/ssr_bin_writer_ungated.sv \
@@ -20,14 +20,14 @@ endef
 
 # One unit bench, a single command: $(1) count or answer, $(2) folder, then FILE=COPY pairs in $(3)
 gate_bench = mkdir -p $(2)/$(1) \
-  && sh tests/review_power/gate_file_list.sh $(1) $(2)/copies $(3) > $(2)/$(1)/files.f \
+  && sh tests/clock_gates/gate_file_list.sh $(1) $(2)/copies $(3) > $(2)/$(1)/files.f \
   && (cd $(2)/$(1) && rm -f run.log && $(call SIM_BENCH,files.f,$(1)_gate_tb,$(SIM_SEED)) $(SIM_ONE_THREAD) > run.log 2>&1)
 
 # A top-level bench run, a single command: $(1) test, $(2) folder, then FILE=COPY pairs in $(3). It passes on
 # its PASS line and exit status, with every shadow's report clean.
 top_gate_run = mkdir -p $(2) \
-  && { sh tests/review_power/file_list.sh $(1) $(3) | grep -v -e memory_clock_check.sv -e output_unknown_check.sv; \
-    echo "$(CURDIR)/tests/review_power/register_gate_check.sv"; } > $(2)/files.f \
+  && { sh tests/clock_gates/file_list.sh $(1) $(3) | grep -v -e memory_clock_check.sv -e output_unknown_check.sv; \
+    echo "$(CURDIR)/tests/clock_gates/register_gate_check.sv"; } > $(2)/files.f \
   && (cd $(2) && rm -f run.log && $(call SIM_BENCH,files.f,dalkey_ssr_tb,$(SIM_SEED)) $(SIM_ONE_THREAD) > run.log 2>&1) \
   && grep -q "^BENCH PASS" $(2)/run.log \
   && test $$(grep -c "^COUNT CHECK .*, 0 mismatches, 0 unknown clock events," $(2)/run.log) -eq 8 \
@@ -84,7 +84,7 @@ define gate_timing_run
 	  GATE_TIMING_SPEF=$(GATE_TIMING_LAYOUT)/results/asap7/dalkey_ssr/base/6_final.spef \
 	  GATE_TIMING_SDC=$(abspath constraints/dalkey_ssr_$(1).sdc) GATE_TIMING_OUT=$(4).txt \
 	  GATE_TIMING_TREE_SLEW=$(CLOCK_TREE_SLEW_LIMIT) FLOW_SCRIPTS=$(abspath flow/scripts) \
-	  $(PNR_RUN) tests/review_power/gate_timing.tcl > $(4).log 2>&1 \
+	  $(PNR_RUN) tests/clock_gates/gate_timing.tcl > $(4).log 2>&1 \
 	  && grep -q "^GATE TIMING PASS" $(4).txt
 endef
 

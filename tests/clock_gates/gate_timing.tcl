@@ -230,7 +230,9 @@ set gates {}
 for { set w 0 } { $w < 8 } { incr w } {
   lappend gates u_bin_writer$w/u_count_gate/u_cell u_bin_writer$w/
 }
-lappend gates u_reg_bridge/u_answer_gate/u_cell u_reg_bridge/
+for { set p 0 } { $p < 8 } { incr p } {
+  lappend gates "u_reg_bridge/gen_answer\[$p\].u_answer_gate/u_cell" u_reg_bridge/
+}
 set gate_pins {}
 set failures {}
 foreach row [concat $ungated_over $gated_over] {
@@ -240,7 +242,7 @@ foreach row [concat $ungated_over $gated_over] {
 foreach { gate prefix } $gates {
   set inst [$block findInst $gate]
   if { $inst eq "NULL" } {
-    say "$gate: not in this layout"
+    lappend failures "$gate is not in this layout"
     continue
   }
   lappend gate_pins $gate

@@ -27,4 +27,4 @@ python3 tests/rtl_files.py designs/dalkey_ssr.json "${RTL_FOLDER:-rtl}" | while 
 done
 echo "$PWD/tb/models/asap7_cells.sv"
 echo "$copies/$copy"
-echo "$PWD/tests/review_power/${bench}_gate_tb.sv"
+echo "$PWD/tests/clock_gates/${bench}_gate_tb.sv"

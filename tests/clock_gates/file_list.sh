@@ -26,8 +26,8 @@ if [ "$test" = unit ]; then
   done
   echo "$PWD/tb/models/asap7_cells.sv"
   echo "$PWD/tb/models/fakeregfile_128x64.sv"
-  echo "$PWD/tests/review_power/memory_clock_check.sv"
-  echo "$PWD/tests/review_power/bin_memory_tb.sv"
+  echo "$PWD/tests/clock_gates/memory_clock_check.sv"
+  echo "$PWD/tests/clock_gates/bin_memory_tb.sv"
 else
   echo "$files" | while read -r file path; do
     swapped "$file" "$path"
@@ -36,8 +36,8 @@ else
   echo "$PWD/tb/models/fakeregfile_128x64.sv"
   echo "$PWD/model/ssr_model_pkg.sv"
   echo "$PWD/tb/dalkey_ssr_tb.sv"
-  echo "$PWD/tests/review_power/memory_clock_check.sv"
-  echo "$PWD/tests/review_power/output_unknown_check.sv"
+  echo "$PWD/tests/clock_gates/memory_clock_check.sv"
+  echo "$PWD/tests/clock_gates/output_unknown_check.sv"
   echo "-I$PWD/tb"
   echo "+test=$test"
 fi
