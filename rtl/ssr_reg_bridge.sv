@@ -195,7 +195,8 @@ module ssr_reg_bridge (
   assign answer_enable = (request_seen & (bus_state == BUS_IDLE)) | (bus_state == BUS_ACCESS);
 
   for (genvar port = 0; port < 8; port++) begin : gen_answer
-    logic answer_clock;
+    logic        answer_clock;
+    logic [31:0] answer_register;
 
     ssr_clock_gate u_answer_gate (
       .clk         (clk),
@@ -205,8 +206,10 @@ module ssr_reg_bridge (
     );
 
     always_ff @(posedge answer_clock) begin
-      answer_rdata[port] <= port_rdata[port];
+      answer_register <= port_rdata[port];
     end
+
+    assign answer_rdata[port] = answer_register;
   end
 
   always_comb begin

@@ -279,7 +279,7 @@ proc worst_over { pins kind } {
 }
 
 say ""
-foreach { label pattern } { "fill counts" u_bin_writer*/fill_count* "answer registers" u_reg_bridge/answer_rdata* } {
+foreach { label pattern } { "fill counts" u_bin_writer*/fill_count* "answer registers" u_reg_bridge/gen_answer*answer_register* } {
   set d_pins [get_pins -quiet $pattern/D]
   set q_pins [get_pins -quiet [list $pattern/QN $pattern/Q]]
   if { ![llength $d_pins] } {
@@ -325,7 +325,7 @@ set answer_buffers 0
 set rows {}
 foreach inst [$block getInsts] {
   set name [plain_name [$inst getName]]
-  if { ![string match u_reg_bridge/answer_rdata* $name] } {
+  if { ![string match u_reg_bridge/gen_answer*answer_register* $name] } {
     continue
   }
   incr answer_buffers [hold_chain [$inst findITerm D]]
@@ -377,7 +377,7 @@ if { [llength $gate_pins] } {
   say $text
 }
 say "\nWorst hold path into an answer register"
-with_output_to_variable text { report_checks -path_delay min -to [get_pins u_reg_bridge/answer_rdata*/D] \
+with_output_to_variable text { report_checks -path_delay min -to [get_pins u_reg_bridge/gen_answer*answer_register*/D] \
   -format full_clock_expanded -digits 1 }
 say $text
 
