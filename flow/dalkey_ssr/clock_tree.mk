@@ -16,10 +16,10 @@ export MEMORY_CLOCK_ROOT = u_cclk_mux/u_cell
 # The memory's buffer drives only its two gates, and a small input loads the tree less
 export MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 # Lead of the memories' clock pins on the column's mean register arrival (SS, placement estimates). A level
-# of the tree is about 60 ps here, and below its top four nets a 60 ps target puts the memories on the
+# of the tree is about 60 ps here, and below its top three nets a 60 ps target puts the memories on the
 # same level wherever they sit.
 export MEMORY_CLOCK_LEAD = 60
-export MEMORY_CLOCK_ROOT_LEVELS = 4
+export MEMORY_CLOCK_ROOT_LEVELS = 3
 
 # Repair with propagated clocks: the constraints are read again once the trees stand, because the port
 # budgets count from the mean clock arrival
