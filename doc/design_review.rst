@@ -13,7 +13,18 @@ Findings 21 to 25 come from a review of the plan's section "Rate mux ECO
 in each direction, test mode and shift, the power-up from the slowest mux
 starts, hold on the enable flops at FF and the pin names of the constraints
 and scripts through the section, the RTL patch and the ECO script, and timed
-the first cell choice flat.
+the first cell choice flat. Findings 26 to 29 come from a review of the
+plan's section "Power recovery (release 1.2)" by a reader with no part in it,
+who worked a write in the first cycle after each reset, back-to-back writes to
+one bin, a read and a write of one word in the same cycle, the four-state run,
+scan shift and capture around the SRAMs, the gates' enable timing at SS, hold
+at the SRAM pins at FF with the tree built through the gates, and the IR grid
+through the section, the RTL and the first routed layout with the gates.
+Findings 30 to 33 come from a second reader with no part in the change, who
+worked the fill count and answer gates (every cause of a change in the gate's
+cycle, stores with clears, flushes and resets, accesses answered in their
+first cycle, back to back, timed out and reset), their enable timing and hold
+cost, and the revised memory taps through the section and a routed layout.
 
 The covering runs are the bench runs named below and steps of the flow and of
 sign-off. The status column is updated as those runs land.
@@ -269,6 +280,101 @@ sign-off. The status column is updated as those runs land.
        levels and on the patched RTL, and the section lists them.
      - ``make signoff``, run ``release_1_1``
      - fixed, commit 67c8a07
+   * - 26
+     - medium
+     - With the SRAMs' clocks gated, an SRAM draws 0.41 mW of its Liberty's
+       power on the workload, and the sign-off's drop counted it so. The
+       specification counts each SRAM at 1.2 mW for the drop, and the plan and
+       the limits relied on the Liberty's 6.17 mW being the larger figure.
+     - The top's sign-off configuration adds 0.79 mW to each SRAM
+       (``power.macro_mw``), so the drop and the power figure count the
+       specification's 1.2 mW an SRAM on the workload. The grid keeps its
+       design for 6.17 mW.
+     - ``ir`` and ``power`` of the top's sign-off, run ``release_1_2``
+     - fixed
+   * - 27
+     - medium
+     - The flow chose each memory's tap against the column's mean arrival
+       taken before any memory hung on the tree (419.0 ps, 437.5 ps after),
+       and hung six BUFx12f feeds on one second-level net. The memories came
+       out 24 ps later than their target, the edges below that net slowed to
+       158 ps at SS against the tree's 70 ps, and the column's skew at FF rose
+       from 48 to 75 ps.
+     - The feeds are BUFx4f and stay off the four nets nearest the root, the
+       levels are chosen a second time with every memory on the tree, and the
+       column's mean is measured again before the ports are aligned to it
+       (finding 31 gives the rest).
+     - the top's clock tree step and ``make memory-timing``, run
+       ``release_1_2``
+     - fixed, commits 46c6ace and b2c5f88
+   * - 28
+     - low
+     - The plan gave about 600 ps of enable setup slack at the gates at SS
+       and a 100 ps lead of the gate's clock. The routed layout has 381.9 ps
+       (617 ps is the FF figure), because the gate sits about 110 ps ahead of
+       the SRAM pin and so about 180 ps ahead of the launching register, and
+       its setup is 73.5 ps.
+     - The plan's figures are corrected.
+     - ``make memory-timing``, run ``release_1_2``
+     - fixed
+   * - 29
+     - low
+     - The four-state run drives no lane traffic, so it never writes or reads
+       an SRAM, though the plan cited it for an unknown SRAM clock at
+       power-up.
+     - ``make check-memory-clocks`` runs four bench tests with each bin memory
+       compared with an ungated copy, its gates' edges counted against its
+       enables, and the stream outputs checked for unknowns, and a bench of
+       the bin writer and memory against the macro on an ungated clock. Both
+       run with the RTL checks of ``make signoff``.
+     - ``make check-memory-clocks`` and its broken input
+     - fixed
+   * - 30
+     - medium
+     - The answer gate stayed open until the request fell, about 19 cycles an
+       access, so on the workload it was open in 44% of the cycles and saved
+       about 0.20 mW, not the plan's 0.35 mW.
+     - The gates open in the cycle the request is first seen and stay open
+       through the access state only: 11% of the workload's cycles.
+     - ``make check-register-gates`` (open share and shadow of the ungated
+       answers) and its broken input, ``power`` of the top's sign-off
+     - fixed, commit 91d1dc4
+   * - 31
+     - medium
+     - With the four nets nearest the root left out, the 90 ps lead could not
+       be reached with the RTL's gate: every memory went to the highest net
+       allowed and came 41 ps ahead, and hold at the SRAM inputs at FF was
+       13.7 ps, not the plan's 21.7 ps, which came from an earlier layout.
+     - The memory gates become ICGx4 in LVT in the flow (about 55 ps at SS
+       against 105 ps), the lead target is 60 ps, about one level of the tree,
+       and the plan gives the measured figures of the release.
+     - the top's clock tree step and ``make memory-timing``, run
+       ``release_1_2``
+     - fixed, commit b2c5f88
+   * - 32
+     - low
+     - Clock slews on the routed top exceed the tree builder's own 70 ps
+       target: the net that fed all eight memories (72.5 ps), the branch of
+       the one answer gate across 252 um (88.5 ps) and leaves as in release
+       1.1 (worst 114.2 ps there). The memory feeds are hung after the tree
+       builder's net repair, and no step checks slews after that.
+     - The answer gates are one a port, the memory feeds are spread by the
+       arrival target and have small inputs. Other nets over the tree
+       builder's target remain, as in release 1.1. They are within the
+       sign-off's slew limit, which is the specification's. ``make
+       gate-timing`` lists them and fails on them, and is not part of ``make
+       signoff``.
+     - ``make gate-timing``, ``clocks`` and ``electrical`` of the top's
+       sign-off
+     - open, listed
+   * - 33
+     - low
+     - The single answer gate's branch reached its 256 registers 14.8 ps after
+       the column's mean at FF, and their inputs took 361 more hold buffers
+       than without the gate (694 against 333).
+     - One gate a port, which drives only the 32 registers near that port.
+     - ``make hold-buffers``, run ``release_1_2``
+     - fixed, commit 91d1dc4
 
 The same review found these cases clean: the NAND combiner and test mux give
 the AND-OR's and AO22's logic with the same unknown-state behaviour; a rate
@@ -287,3 +393,20 @@ stream budgets stay in nanoseconds as the specification gives them (0.356,
 0.713 and 0.400 ns). The constraints must use these values rather than the
 percentages, because 40% of the half-rate period is 0.7128 ns, 0.2 ps short of
 the specification's 0.713 ns.
+
+The review of the section "Power recovery (release 1.2)" found these cases
+clean. A stub in the first cycle after each reset is written, because the
+enables are reset by the core reset alone and no write reaches an SRAM sooner
+than three edges after it. Back-to-back writes to one bin, also to the other
+half of one word, and a read and a write of one word in the same cycle give
+what the macro gives on an ungated clock (a bench of the bin writer and
+memory, and the bench runs ``resets`` and ``merge_saturate`` with every edge
+counted). With ``scan_en`` high under traffic the memory sees every edge. At
+FF, hold at the SRAM inputs is 21.7 ps on the write pins and 22.1 ps on the
+read pins (17.5 and 24.1 ps in release 1.1), and the read data reaches the
+scheduler with 609.0 ps of setup slack at SS. No cycle draws more from the
+grid than in release 1.1, since a cycle that writes and reads an SRAM draws
+the four edges of 1.345 pJ that every cycle drew before. The predicted saving
+follows from release 1.1's activity and the macro's Liberty. The SRAM clock
+pins' slew of 146 to 151 ps at SS, with ICGx2 into 25 fF, is within the
+macro's table and the limit, and is listed as a weakness.

@@ -872,10 +872,13 @@ to the ports' M5 pins and to the top's cells, and 1.75 mV from a port's M5
 pins to its cells. The first routed port measured 0.13%, which is why the
 share moved from the 2.5% and 0.5% of the first plan.
 
-The specification counts each SRAM at 1.2 mW. The sign-off counts an SRAM at
-the power that its Liberty gives on the workload, 6.17 mW (8.8 mA at 0.7 V),
-and can only add to that, so its figure is the stricter one and the grid is
-designed for it. The eight SRAMs then draw 70 mA from the column, against the
+The specification counts each SRAM at 1.2 mW. In releases 1.0 and 1.1 the
+sign-off counted an SRAM at the power that its Liberty gives on the workload,
+6.17 mW (8.8 mA at 0.7 V), which was the stricter figure, and the grid is
+designed for it. In release 1.2 the SRAMs' clocks are gated and an SRAM's
+Liberty power on the workload is 0.41 mW, so the top's sign-off configuration
+adds 0.79 mW to each SRAM (``power.macro_mw``), and the drop is judged at the
+specification's 1.2 mW an SRAM (section "Power recovery (release 1.2)"). The eight SRAMs then draw 70 mA from the column, against the
 14 mA that the specification's figure gives. The logic of the top draws about
 13 mA and each port about 2.5 mA.
 
@@ -909,6 +912,183 @@ feeds about 0.4 mA into the M4 rails below. Each stack has at most six rows of
 cuts, because its M6 and M7 patches may be no taller than 0.64 um, which also
 keeps it clear of the enclosure rules at its ends. The measured drops are in
 the table below.
+
+Power recovery (release 1.2)
+----------------------------
+
+Release 1.1 draws 72.4 mW on the workload, and 49.4 mW of it is in the eight
+SRAMs (run ``release_1_1``, record ``power_release_1_1``). Nearly all of that
+is clock energy. The macro's Liberty puts 1.345 pJ on each rising and each
+falling edge of ``wclk`` and of ``rclk``, whatever ``wen_in`` and ``ren_in``
+are, and release 1.1 clocks both pins from cclk in every cycle. A running pin
+thus costs 2 x 1.345 pJ x 1.122 GHz = 3.02 mW, and an SRAM 6.04 mW before its
+leakage. On the workload the write enable is high in 6.3% of the cycles and
+the read enable in 3.1%. At full load a port writes at most 16 of the 28
+cycles of a crossing (two bins of up to 8 stubs) and reads at most 8 (two bins
+of 4 words).
+
+Release 1.2 puts each of the 16 clock pins behind a clock gate of its own, in
+``ssr_bin_ram``: ``u_write_clock_gate`` passes cclk to ``wclk`` in a cycle
+whose write enable is high, and ``u_read_clock_gate`` to ``rclk`` in a cycle
+whose read enable is high. Both are the ``ssr_clock_gate`` wrapper (ICGx2,
+RVT) with ``scan_en`` on the test enable. ``wen_in`` and ``ren_in`` stay
+connected as before, so the macro does exactly what it did whenever its gate
+is open, also in shift mode.
+
+.. list-table:: Predicted saving on the workload
+   :header-rows: 1
+
+   * - Item
+     - Release 1.1
+     - Release 1.2
+   * - ``wclk`` of one SRAM
+     - 3.02 mW (every cycle)
+     - 0.19 mW (6.3% of cycles)
+   * - ``rclk`` of one SRAM
+     - 3.02 mW
+     - 0.09 mW (3.1%)
+   * - eight SRAMs, clock pins
+     - 48.3 mW
+     - 2.3 mW
+   * - sixteen gates and their feed
+     - none
+     - about 0.1 mW
+   * - design in all
+     - 72.4 mW
+     - about 26.4 mW
+
+At full load an SRAM's clock pins would draw 3.02 x (16 + 8) / 28 = 2.6 mW,
+against 6.04 mW in release 1.1.
+
+Timing of the enables
+~~~~~~~~~~~~~~~~~~~~~
+
+A clock gate samples its enable while its clock is low and must have it before
+the rising edge at the gate, which sits ahead of the SRAM's pin in the tree.
+Both enables already come straight from registers that load in the cycle
+before the access: ``ram_write_enable`` is the bin writer's register behind
+its judge stage, and ``ram_read_enable`` the read scheduler's register behind
+its request. Each gate therefore has its enable one full period ahead of the
+edge it passes, less its clock's lead on the launching register, the wire and
+the gate's own setup. The gate sits about 55 ps ahead of the SRAM's pin at SS,
+and the pin about 60 ps ahead of the registers, so the gate's clock leads the
+launching register by about 120 ps. No enable has to be made a cycle earlier, and no latency
+changes: the fill count is still read, incremented and written back in the
+judge stage, the write and the read reach the SRAM on the same edges as
+before, and a bin still leaves the sort network within 8 cycles of entering
+it.
+
+Clock tree
+~~~~~~~~~~
+
+Release 1.1 took the memories' clock pins off cclk before the tree was built
+and hung each memory on a buffer of its own, three levels above the nearest
+leaf of the register tree, which put the pins about 90 ps ahead of the
+column's registers at SS. In release 1.2 the flow takes the gates' clock pins
+off instead, and each memory's buffer (BUFx4f, since it drives only the two
+gates) feeds its two gates. The RTL's gate is ICGx2 in RVT, which takes about
+105 ps at SS into the macro's 25 fF and leaves a slew of 150 ps at the pin.
+The flow makes the two memory gates ICGx4 in LVT when it takes them off the
+tree (``MEMORY_CLOCK_GATE_CELL``), which halves both, as the layout sizes
+every other cell.
+
+A fixed count of levels no longer serves, because the leaves sit at
+different depths of the tree: the first layout with four levels spread the
+memories' pins over 157 ps. The flow walks up from the nearest leaf and takes
+the level at which the memory's pins come nearest a lead of 60 ps on the
+column's mean register arrival (``MEMORY_CLOCK_LEAD``), about one level of
+the tree, and leaves out the three nets nearest the root
+(``MEMORY_CLOCK_ROOT_LEVELS``). The taps load the tree and move the registers
+they are measured against, so the levels are chosen a second time once every
+memory hangs on the tree, and the column's mean is measured again before the
+ports are aligned to it. Three earlier versions show why. Measured against
+the arrivals from before the taps, with six BUFx12f feeds on one
+second-level net, the edges below that net slowed to 158 ps at SS and the
+column's skew at FF rose from 48 to 75 ps. With the RTL's slow gate, the 90 ps
+of release 1.1 lay only in the nets near the root, and every memory piled
+onto the highest net allowed. A cap of feeds a net sent the last memories
+down to leaf-level nets, 80 ps later than the others.
+
+Test and power-up
+~~~~~~~~~~~~~~~~~
+
+In shift mode ``scan_en`` is high and every gate is open, so the SRAMs see
+tclk as in release 1.1. The SRAMs are not in any chain. In capture a gate
+passes the capture edge only where its enable register holds 1, as every other
+gate of the design does. Before the resets act, the enable registers are
+unknown and so are the gated clocks. The macro's model writes and reads
+nothing on an unknown enable, and the four-state run checks the outputs after
+reset.
+
+Further clock loads
+~~~~~~~~~~~~~~~~~~~
+
+After the SRAMs, the top's largest clock loads that run in every cycle while
+their registers seldom change are these (record ``power_release_1_1``). The
+ports' own, led by their drop-count synchronizers (3.0 mW over the eight
+ports), stay as they are, because release 1.2 keeps the port.
+
+.. list-table:: Further clock loads of the top, largest first
+   :header-rows: 1
+
+   * - Registers
+     - Release 1.1
+     - Release 1.2
+   * - ``fill_count`` of each bin writer, 8 x 128 flip-flops, 0.1% of cycles
+       change one
+     - 1.39 mW
+     - behind ``u_count_gate``, one a writer, open in a cycle that judges a
+       stub, clears bins, flushes or resets: about 1.2 mW less
+   * - ``arrival_word`` of each bin writer, 8 x 45 flip-flops
+     - 0.52 mW
+     - unchanged: the only enable is the port's ``stub_valid``, which arrives
+       at the end of the cycle over up to 260 um, and no register of the top
+       knows a cycle earlier that a stub comes
+   * - ``answer_rdata`` of the register bridge, 8 x 32 flip-flops
+     - 0.36 mW
+     - behind one ``u_answer_gate`` a port, open from the cycle the request
+       is first seen to the end of the access: about 0.32 mW less
+   * - ``data`` of each stream output, 2 x 64 flip-flops
+     - 0.19 mW
+     - unchanged, a fifth of a port's drop-count figure
+   * - ``ram_read_address`` of the read scheduler, 56 flip-flops
+     - 0.08 mW
+     - unchanged
+
+A fill count changes only on a store to its entry, a clear of its bin pair,
+a flush or a reset. The store is decided late in the judge stage (the
+window, the count against 8), too late for a gate, so it stays in each
+entry's load enable, and the gate opens on ``judge_valid``, which precedes
+every store. ``judge_valid``, ``local_flush`` and the reset are registers,
+and ``bin_clear`` is the read scheduler's start, an AND of its registers, so
+the gate has its enable early. The count is still read, incremented and
+written back in the judge cycle.
+
+The bridge reads ``answer_rdata`` only during an access. Its gates open in
+the cycle in which the synchronized request is first seen, so the answers
+hold the ports' zero data of that cycle when the access starts, and stay open
+through the access state. In every cycle of an access the answers are then
+those of the cycle before, as in release 1.1. Outside accesses they keep
+their last value, which nothing reads. On the workload the gates are open in
+about 11% of the cycles. A first version kept them open until the request
+fell, which is about 19 cycles an access and 44% of the workload's cycles.
+Each port's 32 answer registers have a gate of their own: with one gate for
+all 256, which the placer spread over 370 um, the gated branch came 14.8 ps
+after the column's registers at FF, and their inputs took 361 more hold
+buffers than without the gate.
+
+With these two gates the prediction for the workload becomes about 24.9 mW
+of Liberty power in all. The sign-off adds 0.79 mW to each SRAM, so that the
+drop counts the specification's 1.2 mW an SRAM (section "Power grid and IR
+drop"), and its figure is then about 31.2 mW. The top's sign-off
+configuration sets its goal on that figure at 32.0 mW, which leaves 0.8 mW for
+the new layout's own logic and buffers.
+
+Release 1.2 is the top laid out anew from this RTL on release 1.1's port,
+with the same floorplan settings, pins and power grid. Its sign-off
+configuration keeps release 1.1's die, rows, macro places, pins and pin order
+by a ``[frozen]`` table that starts from release 1.1's routed top, cut down to
+those items by ``scripts/frame_def.py``.
 
 Estimates and measured figures
 ------------------------------
