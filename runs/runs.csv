@@ -54,3 +54,9 @@ release_1_1,2026-12-21 01:57,2c01fd0,dalkey_ssr,signoff (whole run with --releas
 release_1_1,2026-12-21 02:01,2c01fd0,dalkey_ssr,own checks,19.0,,1.8,,,,"make signoff: every step passed (90 minutes); flat timing all modes and corners (hold +1.8 ps shift FF); clock duty 444.8 / 445.4 / 445.1 ps at SS TT FF (open row); rate switch with SDF, steady 439.6 and 445.1 ps; scan shift 18 chains; power-up on the patched RTL; hold buffers 1053 and 1771"
 release_1_1,2026-12-21 02:12,2c01fd0,dalkey_ssr,hand-off,,,,,,,"make handoff on the release build: 50 files of the ECO's levels; 9 derated models within 1 ps of flat timing (worst -0.03 ps); both -fails targets fail as expected; the port's LEF equals release 1.0's"
 power_release_1_1,2026-12-21 05:06,fd36125,dalkey_ssr,power breakdown of the release_1_1 sign-off runs,,,,,,,"72.41 mW at TT on the workload: SRAM clock pins 48.30 mW (66.7%), ports 13.82, top cells 9.25, SRAM other pins and leakage 1.04; the SRAM clocks only in cycles with their enable high would save 46.05 mW; 340 clock loads used in under 10% of cycles; make power-breakdown-fails fails on both broken inputs"
+power_recovery,2026-12-21 04:58,525c503,dalkey_ssr,routed (first layout with the SRAM clock gates),64.0,0.0,7.4,,,,"flow as landed in 0eb67e7 but with each memory's feed four levels above its nearest leaf (not landed); memory clock pins 283.0 to 423.0 ps at SS against registers at 399.9 ps; 1736 hold buffers; sign-off power (partial run) 26.31 mW of Liberty power"
+power_recovery,2026-12-21 05:04,0eb67e7,dalkey_ssr,routed (memory taps by arrival target),63.6,0.0,6.8,,,,"SRAM gates only (RTL 525c503); memory pins 317.0 to 335.6 ps at SS against registers at 404.1 ps; 1816 hold buffers; every layout check passed on it; review findings 27 and 28"
+power_recovery,2026-12-21 05:23,856a9ad,dalkey_ssr,routed (fill count and answer gates),24.9,0.0,7.8,,,,"flow of 0eb67e7; worst setup at scan_out[0]; memory pins 296.5 to 333.6 ps at SS; 2968 hold buffers, 869 of them at the single answer gate's registers (findings 30 and 33)"
+power_recovery,2026-12-21 05:28,46c6ace,dalkey_ssr,routed (taps chosen twice off the root's nets),31.2,0.0,7.9,,,,"RTL 856a9ad; column skew at FF 36.6 ps; every memory on one fourth-level net, 41 ps ahead at SS (finding 31); 2051 hold buffers; sign-off power 24.33 mW of Liberty power"
+power_recovery,2026-12-21 06:14,b2c5f88,dalkey_ssr,routed (memory gates ICGx4 LVT in the flow),58.1,0.0,9.3,,,,"RTL 91d1dc4 (one answer gate a port); memory pins 311.0 to 333.4 ps at SS against registers at 393.5 ps; 1423 hold buffers; sign-off rtl check could not read the answer array (fixed in dc47a31)"
+power_recovery,2026-12-21 06:41,56e3361,dalkey_ssr,routed (three root nets left out),58.3,0.0,8.0,,,,"RTL dc47a31, 8 threads as the release; memory pins 319.9 to 336.4 ps at SS against registers at 386.0 ps; column skew at FF 40.7 ps; 1764 hold buffers"

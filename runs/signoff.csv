@@ -8,7 +8,7 @@ dalkey_ssr,exceptions,14
 dalkey_ssr,hold_slack_ns,0.003571
 dalkey_ssr,max_delays_ns,1.341
 dalkey_ssr,period_ns,0.891
-dalkey_ssr,power_mw,72.411
+dalkey_ssr,power_mw,30.7227
 dalkey_ssr,setup_slack_ns,0.067197
 dalkey_ssr,synth_cells,21004
 dalkey_ssr,timed_endpoints,49866
