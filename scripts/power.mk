@@ -5,7 +5,11 @@ POWER := $(BUILD)/power
 POWER_BROKEN := $(POWER)/broken
 POWER_REPORT := $(POWER)/power_breakdown.rst
 
-power_breakdown = $(PYTHON) scripts/power_breakdown.py $(1) $(2)
+# What the top's configuration adds to each instance of a macro (power.macro_mw), as CELL=MW. A run made
+# with another configuration names its own, or none with POWER_MACRO_MW empty.
+POWER_MACRO_MW ?= $(shell sed -n 's/^macro_mw\.\([A-Za-z0-9_]*\) *= *\([0-9.]*\).*/\1=\2/p' signoff/dalkey_ssr.toml)
+
+power_breakdown = $(PYTHON) scripts/power_breakdown.py $(1) $(2) $(addprefix --macro-mw ,$(POWER_MACRO_MW))
 
 .PHONY: power-breakdown power-breakdown-fails
 

@@ -487,9 +487,15 @@ def sram_pins(run, instance):
     return clock_mw, others_mw, clocks
 
 
-def level_groups(run, port_run=None, port_count=0):
+def level_groups(run, port_run=None, port_count=0, added=None):
     groups = classify(run, port_run.top if port_run else None)
     rows = []
+    for cell, milliwatts in (added or {}).items():
+        count = sum(1 for instance in run.instances.values() if instance.cell == cell)
+        if count == 0:
+            raise Failure(f"{run.folder}: no instance of {cell}, to which the configuration adds {milliwatts} mW")
+        rows.append((f"Added to each {cell} (power.macro_mw)", count * milliwatts,
+                     f"{count} x {milliwatts} mW from the sign-off configuration"))
     sram_clock = sram_other = 0.0
     for instance in groups["sram"]:
         clock_mw, _, _ = sram_pins(run, instance)
@@ -875,7 +881,7 @@ def chip_table(top, port, count, sram_rows_found, top_listed, port_listed, thres
 
 # Report
 
-def breakdown(top_folder, port_folder, threshold, largest):
+def breakdown(top_folder, port_folder, threshold, largest, added):
     top = Run(top_folder)
     port = Run(port_folder)
     if not top.memories:
@@ -886,7 +892,7 @@ def breakdown(top_folder, port_folder, threshold, largest):
     out = []
     title = f"Power of {top.top} and {port.top}, runs {top.name} and {port.name}"
     out.append(f"{title}\n{'=' * len(title)}\n")
-    top_rows, top_groups = level_groups(top, port, port_count)
+    top_rows, top_groups = level_groups(top, port, port_count, added)
     port_rows, port_groups = level_groups(port)
     if not top_groups["sram"]:
         raise Failure(f"{top.folder}: no SRAM instance")
@@ -927,9 +933,15 @@ def main():
     parser.add_argument("--threshold", type=float, default=QUIET_SHARE,
                         help="share of cycles under which a register or SRAM clock counts as clocked without need")
     parser.add_argument("--largest", type=int, default=25, help="rows of the table of the largest such loads")
+    parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
+                        help="power the top's configuration adds to each instance of a macro (power.macro_mw)")
     arguments = parser.parse_args()
+    added = {}
+    for entry in arguments.macro_mw:
+        cell, _, value = entry.partition("=")
+        added[cell] = number(value, f"--macro-mw {entry}")
     try:
-        print(breakdown(arguments.top, arguments.port, arguments.threshold, arguments.largest))
+        print(breakdown(arguments.top, arguments.port, arguments.threshold, arguments.largest, added))
     except Failure as failure:
         print(f"Power breakdown FAIL: {failure}", file=sys.stderr)
         return 1
