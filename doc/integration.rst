@@ -459,10 +459,13 @@ no longer matches the model. The feed points are written into the top's
 sign-off configuration from the flow settings, and ``make check-bumps`` checks
 that each lies on an M9 strap of its rail in the routed layout.
 
-The sign-off counts each SRAM at the power that its Liberty gives on the
-bench's workload, 6.17 mW (run ``top_signoff``), against the specification's
-1.2 mW, and the column's grid is designed for that figure. The derivation is in
-*DALKEY-SSR design plan*, section "Power grid and IR drop".
+The column's grid is designed for each SRAM at the power that its Liberty
+gave on the bench's workload with its clocks running in every cycle, 6.17 mW
+(run ``top_signoff``). Since release 1.2 the SRAMs' clocks are gated and an
+SRAM's Liberty power on the workload is 0.41 mW, so the top's sign-off adds
+0.79 mW to each and judges the drop at the specification's 1.2 mW an SRAM.
+The derivation is in *DALKEY-SSR design plan*, sections "Power grid and IR
+drop" and "Power recovery (release 1.2)".
 
 Scan
 ----
@@ -532,10 +535,11 @@ The views come from the layouts that sign-off judged. From a clean checkout::
    make signoff
    make handoff
 
-``make signoff`` builds release 1.1: release 1.0's layouts of both levels, the
-rate mux ECO on the port and release 1.0's top on the changed port. It runs the
-sign-off command on the ECO's port and then on its top, and runs the own
-checks. ``make handoff`` then writes the views of those levels into
+``make signoff`` builds release 1.2: release 1.0's port, the rate mux ECO on
+it, and the top laid out anew on the changed port. It runs the sign-off
+command on the ECO's port and then on the top, and runs the own checks.
+Releases 1.0 and 1.1 build the same way from their own commits (README,
+section "Running"). ``make handoff`` then writes the views of those levels into
 ``build/handoff/``, one folder a level (``ssr_port/`` and
 ``dalkey_ssr/``), with ``manifest.tsv`` (size and sha256 of every file) and
 ``sources.txt`` (the databases read and each sign-off run's verdict). It stops
