@@ -12,7 +12,7 @@ dalkey_ssr,power_mw,30.7227
 dalkey_ssr,setup_slack_ns,0.067197
 dalkey_ssr,synth_cells,21004
 dalkey_ssr,timed_endpoints,49866
-dalkey_ssr,wire_length_um,324090
+dalkey_ssr,wire_length_um,332438
 dalkey_ssr_eco,bench_sector_stubs_per_crossing,48
 dalkey_ssr_eco,cell_area_um2,4807.14
 dalkey_ssr_eco,core_area_um2,79432.4
