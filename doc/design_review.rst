@@ -291,7 +291,7 @@ sign-off. The status column is updated as those runs land.
        specification's 1.2 mW an SRAM on the workload. The grid keeps its
        design for 6.17 mW.
      - ``ir`` and ``power`` of the top's sign-off, run ``release_1_2``
-     - fixed
+     - fixed, commit 015f16e
    * - 27
      - medium
      - The flow chose each memory's tap against the column's mean arrival
@@ -316,7 +316,7 @@ sign-off. The status column is updated as those runs land.
        its setup is 73.5 ps.
      - The plan's figures are corrected.
      - ``make memory-timing``, run ``release_1_2``
-     - fixed
+     - fixed, commit bf840d0
    * - 29
      - low
      - The four-state run drives no lane traffic, so it never writes or reads
@@ -328,7 +328,7 @@ sign-off. The status column is updated as those runs land.
        the bin writer and memory against the macro on an ungated clock. Both
        run with the RTL checks of ``make signoff``.
      - ``make check-memory-clocks`` and its broken input
-     - fixed
+     - fixed, commit 63bc3b6
    * - 30
      - medium
      - The answer gate stayed open until the request fell, about 19 cycles an
@@ -358,12 +358,12 @@ sign-off. The status column is updated as those runs land.
        the one answer gate across 252 um (88.5 ps) and leaves as in release
        1.1 (worst 114.2 ps there). The memory feeds are hung after the tree
        builder's net repair, and no step checks slews after that.
-     - The answer gates are one a port, the memory feeds are spread by the
-       arrival target and have small inputs. Other nets over the tree
-       builder's target remain, as in release 1.1. They are within the
-       sign-off's slew limit, which is the specification's. ``make
-       gate-timing`` lists them and fails on them, and is not part of ``make
-       signoff``.
+     - The answer gates are one a port, and the memory feeds have small
+       inputs. Ten nets at SS stay over the tree builder's target in the
+       release, the worst 148.5 ps at the input of ``u_bin_ram5``'s feed
+       buffer, whose tap net reaches it over a long wire. They are within the
+       sign-off's slew limit. ``make gate-timing`` lists them and fails on
+       them, and is not part of ``make signoff``.
      - ``make gate-timing``, ``clocks`` and ``electrical`` of the top's
        sign-off
      - open, listed

@@ -1007,7 +1007,10 @@ second-level net, the edges below that net slowed to 158 ps at SS and the
 column's skew at FF rose from 48 to 75 ps. With the RTL's slow gate, the 90 ps
 of release 1.1 lay only in the nets near the root, and every memory piled
 onto the highest net allowed. A cap of feeds a net sent the last memories
-down to leaf-level nets, 80 ps later than the others.
+down to leaf-level nets, 80 ps later than the others. In release 1.2 the
+memories' pins lie at 319.9 to 336.4 ps at SS, 55 ps ahead of the column's
+mean register arrival of 386.0 ps (run ``power_recovery``, layout r7, which is
+the release's).
 
 Test and power-up
 ~~~~~~~~~~~~~~~~~
@@ -1145,8 +1148,10 @@ Estimates and measured figures
      - ``scan_shift``
    * - power of a port and of the top
      - from the workload run
-     - 1.73 mW a port; 72.4 mW in all, of which 49.4 mW in the SRAMs
-     - ``closure_signoff``
+     - 1.73 mW a port; 72.4 mW in all, of which 49.4 mW in the SRAMs. Release
+       1.2: 24.4 mW of Liberty power, 3.3 mW of it in the SRAMs, and 30.7 mW
+       as the sign-off counts it, with each SRAM at 1.2 mW
+     - ``closure_signoff``, ``release_1_2``
    * - static IR drop, top and port
      - within 2.75% and 0.25%
      - 1.56% at the top, 0.17% in a port
