@@ -60,3 +60,7 @@ power_recovery,2026-12-21 05:23,856a9ad,dalkey_ssr,routed (fill count and answer
 power_recovery,2026-12-21 05:28,46c6ace,dalkey_ssr,routed (taps chosen twice off the root's nets),31.2,0.0,7.9,,,,"RTL 856a9ad; column skew at FF 36.6 ps; every memory on one fourth-level net, 41 ps ahead at SS (finding 31); 2051 hold buffers; sign-off power 24.33 mW of Liberty power"
 power_recovery,2026-12-21 06:14,b2c5f88,dalkey_ssr,routed (memory gates ICGx4 LVT in the flow),58.1,0.0,9.3,,,,"RTL 91d1dc4 (one answer gate a port); memory pins 311.0 to 333.4 ps at SS against registers at 393.5 ps; 1423 hold buffers; sign-off rtl check could not read the answer array (fixed in dc47a31)"
 power_recovery,2026-12-21 06:41,56e3361,dalkey_ssr,routed (three root nets left out),58.3,0.0,8.0,,,,"RTL dc47a31, 8 threads as the release; memory pins 319.9 to 336.4 ps at SS against registers at 386.0 ps; column skew at FF 40.7 ps; 1764 hold buffers"
+release_1_2,2026-12-21 09:20,b0e39f1,ssr_port,signoff (whole run with --release),18.2,,3.0,,0,4333.0,"SIGNOFF PASS ssr_port_eco: 29 passed; release 1.1's port rebuilt with the same SHA-256; release bars, record 16 of 16; frozen 17 of 17; mutants 27 of 30; DRC 36 of 84 windows"
+release_1_2,2026-12-21 09:53,b0e39f1,dalkey_ssr,signoff (whole run with --release),58.5,,7.9,,0,4824.3,"SIGNOFF PASS dalkey_ssr: 31 passed; top laid out anew, DEF 1c7e7936c4721a3f as layout r7 of run power_recovery; frozen 4 of 4 against release 1.1's die, rows, macros and pins; power 30.72 mW (goal at most 32.0) with each SRAM counted at 1.2 mW, 24.40 mW of Liberty power; IR drop 0.69%; mutants 29 of 30; record 16 of 16; DRC 171 of 855 windows"
+release_1_2,2026-12-21 09:58,b0e39f1,dalkey_ssr,own checks,13.9,,7.9,,,,"make signoff: every step passed (80 minutes); clock gate checks against ungated copies and their broken inputs; flat timing all modes and corners; clock duty 444.8 / 445.4 / 445.1 ps (open row); rate switch with SDF, steady 439.6 and 445.1 ps; scan shift 18 chains; four-state and power-up; hold buffers 1053 and 1764; power breakdown sums to 30.723 mW"
+release_1_2,2026-12-21 10:12,b0e39f1,dalkey_ssr,hand-off,,,,,,,"make handoff on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.01 ps); the top's LEF is byte for byte release 1.1's; the port's LEF and Liberty equal release 1.1's"
