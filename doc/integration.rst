@@ -629,14 +629,18 @@ cover.
 Open items
 ----------
 
-Release 1.1 (commit 2c01fd0) is signed off at both levels by one ``make
+Release 1.2 (commit b0e39f1) is signed off at both levels by one ``make
 signoff`` with the release bars, and the hand-off views come from that run
-(run ``release_1_1``). It is release 1.0 (commit 08c9d53, run
-``release_1_0``) with the rate mux ECO in every port, and the chip sees the
-same pins, abstract, outline and top layout. The port's timing views change
-only at the word clock and tclk pins, where the path to the lane tree now
-passes NAND cells. What stays open is listed in ``signoff/pending`` and in the
-README, section "Open items". For the chip these matter:
+(run ``release_1_2``). Its port is release 1.1's, with the same LEF and
+Liberty views and its GDS written again from the same database, and its top is laid out anew on release 1.1's floorplan: the same
+die, rows, macro places, pins, pin order and supply wiring, so the chip's
+floorplan takes it unchanged (record ``power_recovery``). The top's timing
+models change with its new layout. The block draws 24.4 mW of Liberty power
+on the bench's workload at TT, 30.7 mW with each SRAM counted at the
+specification's 1.2 mW, against 72.4 mW in release 1.1. Releases 1.0 and 1.1
+(commits 08c9d53 and 2c01fd0) stay signed off. What stays open is listed in
+``signoff/pending`` and in the README, section "Open items". For the chip
+these matter:
 
 * The full-rate word clock's shortest phase at each port's rate mux is
   444.8 ps at SS, 445.4 ps at TT and 445.1 ps at FF, within 0.7 ps of half a
@@ -645,7 +649,11 @@ README, section "Open items". For the chip these matter:
   checks hold with margin, but the specification's bound is not met exactly
   on the routed design, and any duty-cycle error of the word clock at the
   block's pin adds to these figures.
-* Flat hold in shift mode at FF is +1.8 ps, inside a port, between its cclk
-  and lane trees. The top's sign-off times the ports by their Liberty views,
-  which carry no derate, and does not see it; only flat timing does.
+* Flat timing, with the ports' netlists inside the top, gives +13.9 ps of
+  setup at SS and +7.9 ps of hold at FF. The top's sign-off times the ports by
+  their Liberty views, which carry no derate, and does not see paths inside a
+  port; only flat timing does.
+* The block's power at the chip depends on the traffic: the SRAMs' clocks run
+  only in cycles that write or read, which on the bench's workload is 6.3% and
+  3.1% of cycles, and at full load an SRAM's clocks draw up to 2.6 mW.
 * All three corners use one extraction, as the kit gives one set of RC rules.
