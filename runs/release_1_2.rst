@@ -157,7 +157,9 @@ flat timing:
    * shift FF: worst input setup -0.01 ps at lane0_data[7] (tclk)
    Model against flat pass: 9 models within 1 ps
 
-The top's abstract (``dalkey_ssr.lef``) is byte for byte release 1.1's
+``make handoff-compare-fails handoff-sdc-fails`` on the same levels then
+failed as expected on the model written without the derate and on the changed
+test-input budget. The top's abstract (``dalkey_ssr.lef``) is byte for byte release 1.1's
 (SHA-256 ``b0259b2ff200d211``): the same size, the same 871 pins with the same
 shapes, and the same obstructions. The port's LEF and Liberty views equal
 release 1.1's as well.
