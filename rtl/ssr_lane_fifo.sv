@@ -1,5 +1,7 @@
 // Lane FIFO. A stub that finds the FIFO full is dropped and counted in a
-// Gray counter, which the register block reads through a synchronizer.
+// Gray counter. The counter is clocked only on a drop or a reset, and a
+// change flag, high from each change until four cycles after the last one,
+// tells the register block when to copy the count into cclk.
 // A disabled lane is cleared and reports idle once its pipeline is empty.
 module ssr_lane_fifo #(
   parameter int DEPTH = 5
@@ -16,7 +18,8 @@ module ssr_lane_fifo #(
   output logic        not_empty,
   output logic [43:0] head,
   output logic        idle,
-  output logic [15:0] drop_gray
+  output logic [15:0] drop_gray,
+  output logic        drop_changed
 );
 
   localparam int POINTER_BITS = (DEPTH > 1) ? $clog2(DEPTH) : 1;
@@ -96,18 +99,41 @@ module ssr_lane_fifo #(
   end
 
   // Drop counter, binary beside its Gray copy
+  logic        drop_clock;
+  logic [1:0]  drop_hold;
   logic [15:0] drop_count;
   logic [15:0] drop_count_next;
 
+  ssr_clock_gate u_gate_drop (
+    .clk         (clk),
+    .enable      (reset | drop | drop_changed),
+    .test_enable (scan_en),
+    .gclk        (drop_clock)
+  );
+
   assign drop_count_next = drop_count + 16'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge drop_clock) begin
     if (reset) begin
       drop_count <= '0;
       drop_gray <= '0;
     end else if (drop) begin
       drop_count <= drop_count_next;
       drop_gray <= drop_count_next ^ (drop_count_next >> 1);
+    end
+  end
+
+  // The flag stays high for four cycles after the count last changed, so
+  // that the synchronized flag outlasts the change in cclk at either rate.
+  always_ff @(posedge drop_clock) begin
+    if (reset || drop) begin
+      drop_hold <= 2'd3;
+      drop_changed <= 1'b1;
+    end else begin
+      if (drop_hold != 2'd0) begin
+        drop_hold <= drop_hold - 2'd1;
+      end
+      drop_changed <= drop_hold != 2'd0;
     end
   end
 

@@ -49,6 +49,7 @@ module ssr_port #(
   logic [8:0]       lane_locked;
   logic [8:0]       lane_idle;
   logic [8:0][15:0] drop_gray;
+  logic [8:0]       drop_changed;
   logic             mux_on_full;
   logic             mux_on_half;
 
@@ -189,7 +190,8 @@ module ssr_port #(
       .not_empty     (fifo_not_empty[l]),
       .head          (fifo_head[l]),
       .idle          (lane_idle[l]),
-      .drop_gray     (drop_gray[l])
+      .drop_gray     (drop_gray[l]),
+      .drop_changed  (drop_changed[l])
     );
   end
 
@@ -248,7 +250,8 @@ module ssr_port #(
     .lane_idle       (lane_idle),
     .mux_on_full     (mux_on_full),
     .mux_on_half     (mux_on_half),
-    .drop_gray       (drop_gray)
+    .drop_gray       (drop_gray),
+    .drop_changed    (drop_changed)
   );
 
 endmodule

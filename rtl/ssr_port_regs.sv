@@ -31,7 +31,8 @@ module ssr_port_regs (
   input  logic [8:0]       lane_idle,
   input  logic             mux_on_full,
   input  logic             mux_on_half,
-  input  logic [8:0][15:0] drop_gray
+  input  logic [8:0][15:0] drop_gray,
+  input  logic [8:0]       drop_changed
 );
 
   localparam logic [5:0] ADDR_LANE_ENABLE = 6'h12;
@@ -75,11 +76,32 @@ module ssr_port_regs (
     .q   (on_half_seen)
   );
 
+  // Drop counts. Only each lane's change flag is synchronized; the Gray
+  // count passes two stages clocked while the synchronized flag is high or
+  // the core reset is on. The flag outlasts the last change, so the last
+  // captures see a settled count, and a capture during a change takes the
+  // old or the new count, as a Gray synchronizer would.
   for (genvar l = 0; l < 9; l++) begin : g_sync_drop
+    logic        changed_seen;
+    logic        capture_clock;
+
+    ssr_sync u_sync_changed (
+      .clk (clk),
+      .d   (drop_changed[l]),
+      .q   (changed_seen)
+    );
+
+    ssr_clock_gate u_gate_capture (
+      .clk         (clk),
+      .enable      (changed_seen | reset),
+      .test_enable (scan_en),
+      .gclk        (capture_clock)
+    );
+
     ssr_sync #(
       .WIDTH (16)
     ) u_sync (
-      .clk (clk),
+      .clk (capture_clock),
       .d   (drop_gray[l]),
       .q   (drop_gray_seen[l])
     );
