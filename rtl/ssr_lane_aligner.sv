@@ -77,15 +77,6 @@ module ssr_lane_aligner (
   assign slice = history[39 - 32'(offset) -: 24];
   assign last_phase = rate_half ? 5'd13 : 5'd27;
 
-  // Expected crossing, one more than the last frame's
-  always_ff @(posedge clk) begin
-    if (crossing_last == CROSSINGS - 12'd1) begin
-      crossing_next <= '0;
-    end else begin
-      crossing_next <= crossing_last + 12'd1;
-    end
-  end
-
   // Header judgement. A failed check hunts in the same word, so a valid
   // header with an unexpected crossing number starts a new candidate at once.
   logic at_header;
@@ -118,6 +109,52 @@ module ssr_lane_aligner (
     end
   end
 
+  // Offset and crossing numbers change only at a new candidate or a header,
+  // so they sit behind a clock gate. The expected crossing follows the last
+  // one a cycle later, as a free-running register would, and is clocked only
+  // in that cycle.
+  logic frame_enable;
+  logic frame_clock;
+  logic frame_moved;
+  logic next_clock;
+
+  assign frame_enable = ~clear & (start | at_header);
+
+  ssr_clock_gate u_gate_frame (
+    .clk         (clk),
+    .enable      (frame_enable),
+    .test_enable (scan_en),
+    .gclk        (frame_clock)
+  );
+
+  always_ff @(posedge frame_clock) begin
+    if (start) begin
+      offset <= first_offset;
+      crossing_last <= first_crossing;
+    end else begin
+      crossing_last <= crossing_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    frame_moved <= frame_enable;
+  end
+
+  ssr_clock_gate u_gate_next (
+    .clk         (clk),
+    .enable      (frame_moved),
+    .test_enable (scan_en),
+    .gclk        (next_clock)
+  );
+
+  always_ff @(posedge next_clock) begin
+    if (crossing_last == CROSSINGS - 12'd1) begin
+      crossing_next <= '0;
+    end else begin
+      crossing_next <= crossing_last + 12'd1;
+    end
+  end
+
   // Frame state
   always_ff @(posedge clk) begin
     if (clear) begin
@@ -128,8 +165,6 @@ module ssr_lane_aligner (
       following <= 1'b1;
       locked <= 1'b0;
       second_header <= 1'b0;
-      offset <= first_offset;
-      crossing_last <= first_crossing;
       phase <= 5'd1;
       stubs_left <= '0;
     end else begin
@@ -140,7 +175,6 @@ module ssr_lane_aligner (
       end
 
       if (at_header) begin
-        crossing_last <= crossing_next;
         stub_wait <= 2'd3;
 
         if (following) begin
