@@ -34,6 +34,11 @@ set core_height [expr { $rows * $row_height }]
 set total_area [expr { $cell_area + $scan_area }]
 set core_width [expr { $total_area / ($::env(FLOORPLAN_UTILIZATION) / 100.0) / $core_height }]
 set sites [expr { int(ceil($core_width / $site_width)) }]
+
+# A port built again keeps the width that the top's floorplan was made for
+if { [info exists ::env(FLOORPLAN_CORE_SITES)] && $::env(FLOORPLAN_CORE_SITES) ne "" } {
+  set sites $::env(FLOORPLAN_CORE_SITES)
+}
 set core_width [expr { $sites * $site_width }]
 
 set die_width [expr { $core_width + 2 * $margin_x }]

@@ -21,6 +21,8 @@ export CORNER = WC
 export FLOORPLAN_UTILIZATION = 58
 export FLOORPLAN_CORE_HEIGHT = 131.76
 export FLOORPLAN_MARGIN = 0.54 0.54
+# Release 1.0's width (966 sites), which the chip's floorplan has taken since
+export FLOORPLAN_CORE_SITES = 966
 export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan_size.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 export MIN_ROUTING_LAYER = M2
