@@ -38,6 +38,9 @@ SIM_ONE_THREAD = --threads 1 --build-threads 1
 # Random two-state start of one module, added to SIM_BENCH: $(1) seed, $(2) module
 SIM_RANDOM_START = --two-state=random:$(1) --two-state-module $(2)
 
+# A second top module beside the bench, added to SIM_BENCH: $(1) module
+SIM_SECOND_TOP = --top $(1)
+
 # SDF on own benches: $(1) min or max, $(2) instance path, $(3) SDF file. SIM_SDF_BENCH takes SIM_BENCH's
 # arguments and the SIM_SDF options as $(4). A wire that ends at an annotated instance's own output pin takes
 # its delay there.
