@@ -377,3 +377,6 @@ include scripts/memory_clocks.mk
 
 # Gated register clocks against ungated copies, and their timing on a routed top
 include scripts/register_gates.mk
+
+# Power window of the workload, on the RTL and in the sign-off's activity runs
+include scripts/power_window.mk
