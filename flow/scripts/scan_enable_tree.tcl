@@ -23,8 +23,8 @@ proc split_groups { items size } {
     [split_groups [lrange $sorted $half end] $size]]
 }
 
-# Loads, behind the buffers and inverter pairs that timing-driven placement put on the net; those are
-# taken out
+# Loads, behind the buffers, hold buffers and inverter pairs that timing-driven placement put on the net;
+# those are taken out
 proc enable_loads { net inverted } {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -33,12 +33,12 @@ proc enable_loads { net inverted } {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if { [regexp {^(BUF|INV)} $master_name -> kind] } {
+    if { [regexp {^(BUF|INV|HB)} $master_name -> kind] } {
       set out [[$inst findITerm Y] getNet]
       lappend ::enable_removed $inst $out
       lappend loads {*}[enable_loads $out [expr { $kind eq "INV" ? !$inverted : $inverted }]]
     } elseif { $inverted } {
-      utl::error FLW 905 "[$inst getName] takes the scan enable inverted"
+      utl::error FLW 905 "[$inst getName] ($master_name) takes the scan enable inverted"
     } else {
       lappend loads $iterm
     }
