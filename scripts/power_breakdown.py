@@ -881,7 +881,16 @@ def chip_table(top, port, count, sram_rows_found, top_listed, port_listed, thres
 
 # Report
 
-def breakdown(top_folder, port_folder, threshold, largest, added):
+def sram_floor(top, groups, added, floor_mw):
+    """Each SRAM, with what the configuration adds to it, counts at least the specification's figure."""
+    for instance in groups["sram"]:
+        counted = instance.total + added.get(instance.cell, 0.0)
+        if counted < floor_mw - TOLERANCE_MW:
+            raise Failure(f"{top.folder}: {instance.name} counts {counted:.3f} mW, under the specification's "
+                          f"{floor_mw} mW an SRAM; the configuration must add the difference (power.macro_mw)")
+
+
+def breakdown(top_folder, port_folder, threshold, largest, added, floor_mw=None):
     top = Run(top_folder)
     port = Run(port_folder)
     if not top.memories:
@@ -896,6 +905,8 @@ def breakdown(top_folder, port_folder, threshold, largest, added):
     port_rows, port_groups = level_groups(port)
     if not top_groups["sram"]:
         raise Failure(f"{top.folder}: no SRAM instance")
+    if floor_mw is not None:
+        sram_floor(top, top_groups, added, floor_mw)
     out.append(group_table(top, top_rows, f"{top.top} by group, run {top.name}"))
     out.append(clock_rule_note(top, top_groups) + "\n")
     out.append(port_split(port, port_count, top))
@@ -935,13 +946,15 @@ def main():
     parser.add_argument("--largest", type=int, default=25, help="rows of the table of the largest such loads")
     parser.add_argument("--macro-mw", action="append", default=[], metavar="CELL=MW",
                         help="power the top's configuration adds to each instance of a macro (power.macro_mw)")
+    parser.add_argument("--sram-floor-mw", type=float, help="fail if an SRAM counts less than this")
     arguments = parser.parse_args()
     added = {}
     for entry in arguments.macro_mw:
         cell, _, value = entry.partition("=")
         added[cell] = number(value, f"--macro-mw {entry}")
     try:
-        print(breakdown(arguments.top, arguments.port, arguments.threshold, arguments.largest, added))
+        print(breakdown(arguments.top, arguments.port, arguments.threshold, arguments.largest, added,
+                        arguments.sram_floor_mw))
     except Failure as failure:
         print(f"Power breakdown FAIL: {failure}", file=sys.stderr)
         return 1
