@@ -22,7 +22,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("--source", required=True, help="what the DEF is, for the header")
-    parser.add_argument("--macro", action="append", required=True, help="a macro's master, once for each")
+    parser.add_argument("--macro", action="append", default=[], help="a macro's master, once for each")
     args = parser.parse_args()
 
     lines = []

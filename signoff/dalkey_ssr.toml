@@ -1,4 +1,4 @@
-# Top level, release 1.2: built from the RTL with the memories' clock gates, on release 1.1's port
+# Top level, release 1.3: built from the RTL with the memories' clock gates, on release 1.3's port
 include = ["signoff/dalkey_ssr.limits.toml", "signoff/dalkey_ssr_bumps.toml", "signoff/dalkey_ssr_checks.toml"]
 design = "designs/dalkey_ssr_eco.json"
 patience = 4
@@ -17,20 +17,15 @@ gds = "build/flow/dalkey_ssr/port/ssr_port.gds"
 lib = { slow = "build/flow/dalkey_ssr/port/ssr_port_SS.lib", typical = "build/flow/dalkey_ssr/port/ssr_port_TT.lib", fast = "build/flow/dalkey_ssr/port/ssr_port_FF.lib" }
 report = "build/signoff/ssr_port_eco/report.json"
 
-# The chip's floorplan takes release 1.2 as it took release 1.1: same die, rows, pins and pin order
+# The chip's floorplan takes release 1.3 as it took releases 1.1 and 1.2: same die, rows, pins and pin order
 [frozen]
 start = "signoff/frozen/dalkey_ssr_release_1_1.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-reason = "release 1.2 is laid out anew on release 1.1's floorplan; the start is the die, rows, macros and pins of release 1.1's routed top, which scripts/frame_def.py cut from it"
+reason = "releases 1.2 and 1.3 are laid out anew on release 1.1's floorplan; the start is the die, rows, macros and pins of release 1.1's routed top, which scripts/frame_def.py cut from it"
 
-# The specification counts each SRAM at 1.2 mW for the static drop. With its clocks gated, an SRAM draws
-# 0.41 mW of its Liberty's power on the workload, so each counts with 0.79 mW more, in the drop and in the
-# power figure alike.
+# The sustained workload: every word clock and cclk at its rate and every lane at three stubs a crossing
+# (section "Power and drop on the sustained workload (release 1.3)" of the design plan). Each SRAM draws
+# more than the specification's 1.2 mW of its Liberty's power there, so nothing is added to it.
 [power]
-macro_mw.fakeregfile_128x64 = 0.79
-
-# The plan's prediction for the workload with the memories' clocks gated (section "Power recovery
-# (release 1.2)" of the design plan)
-[[goal]]
-figure = "power_mw"
-max = 32.0
+from_ns = 5400.0
+to_ns = 6100.0

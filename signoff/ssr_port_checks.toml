@@ -60,8 +60,8 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_aligner.locked", "g_lane[*].u_fifo.drop_gray", "g_lane[*].u_fifo.idle", "lane_reset", "u_async_fifo.read_gray", "u_async_fifo.write_gray", "u_rate_mux.on_full", "u_rate_mux.on_half", "u_regs.lane_enable", "u_regs.lane_soft_reset", "u_regs.rate_half"]
-reason = "lane status, Gray drop counts, the FIFO's Gray pointers, the lane reset, the mux enables, and the lane enables, soft reset and rate select each cross in a two-stage synchronizer"
+from = ["g_lane[*].u_aligner.locked", "g_lane[*].u_fifo.drop_changed", "g_lane[*].u_fifo.drop_gray", "g_lane[*].u_fifo.idle", "lane_reset", "u_async_fifo.read_gray", "u_async_fifo.write_gray", "u_rate_mux.on_full", "u_rate_mux.on_half", "u_regs.lane_enable", "u_regs.lane_soft_reset", "u_regs.rate_half"]
+reason = "lane status, the drop counts' change flags, the FIFO's Gray pointers, the lane reset, the mux enables, and the lane enables, soft reset and rate select each cross in a two-stage synchronizer; the Gray drop counts cross in two stages clocked while the synchronized change flag is high"
 
 [[crossing]]
 scheme = "reset"
