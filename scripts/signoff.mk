@@ -15,10 +15,12 @@ PORT_SIGNOFF_THREADS ?= 6
 TOP_SIGNOFF_THREADS ?= 12
 
 RTL_CHECKS := check-four-state-fails check-power-up-fails check-power-up-worst-fails check-mutant-proofs \
-  check-memory-clocks check-memory-clocks-fails check-register-gates check-register-gates-fails
+  check-memory-clocks check-memory-clocks-fails check-register-gates check-register-gates-fails \
+  check-power-window check-power-window-fails
 LAYOUT_CHECKS := own-checks check-floorplan check-floorplan-top check-bumps check-gds-merge check-gds-merge-fails \
   check-scan-shift-port check-scan-shift-top rate-switch hold-buffers
-JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-breakdown-fails
+JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-breakdown-fails \
+  check-power-window-activity check-power-window-activity-fails gate-timing gate-timing-fails
 
 # Levels made elsewhere
 # The checks run on other layout folders, sign-off runs and RTL when PORT_WORK, TOP_WORK, PORT_SIGNOFF,
@@ -26,10 +28,10 @@ JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-b
 # A level changed after routing keeps no stage databases, so it names PORT_FLOORPLAN_DB and PORT_PLACED_DB,
 # and its placed database, which has a rule that would build it, goes to make with -o.
 
-# Release 1.2: release 1.0's port with the rate mux ECO (release 1.1's port), and the top built anew from
-# the RTL with the memories' clock gates. The port's checks run on the ECO's port, and the RTL checks on the
-# patched RTL. Releases 1.0 and 1.1 build from their own commits (README).
-RELEASE := 1.2
+# Release 1.3: the port built anew from the RTL with its power recovery, on release 1.0's floorplan, with
+# release 1.1's rate mux ECO, and the top built anew on it. The port's checks run on the ECO's port, and
+# the RTL checks on the patched RTL. Releases 1.0 to 1.2 build from their own commits (README).
+RELEASE := 1.3
 PORT_CONFIG := signoff/ssr_port_eco.toml
 TOP_CONFIG := signoff/dalkey_ssr.toml
 LEVELS = PORT_WORK=$(ECO_PORT_WORK) PORT_SIGNOFF=$(BUILD)/signoff/ssr_port_eco \
@@ -86,7 +88,7 @@ step-rtl-checks: step-eco-rtl
 step-port-layout:
 	$(call signoff_step,port-layout,port-final port-views)
 
-# The rate mux ECO on release 1.0's port
+# The rate mux ECO on the routed port
 step-eco-port: step-port-layout
 	$(call signoff_step,eco-port,eco-port)
 
@@ -117,3 +119,11 @@ signoff-frame:
 	test -n "$(RELEASE_1_1_DEF)" || { echo "RELEASE_1_1_DEF names no DEF"; exit 1; }
 	$(PYTHON) scripts/frame_def.py $(RELEASE_1_1_DEF) --macro ssr_port --macro fakeregfile_128x64 \
 	  --source "the routed top of release 1.1 (run release_1_1, commit 2c01fd0)" > signoff/frozen/dalkey_ssr_release_1_1.def
+
+# The frame of release 1.1's routed port (the rate mux ECO on release 1.0's port), which releases 1.2 and
+# 1.3 keep. RELEASE_1_1_PORT_DEF names build/eco/ssr_port/final/ssr_port.def in a build of release 1.1's commit.
+.PHONY: signoff-port-frame
+signoff-port-frame:
+	test -n "$(RELEASE_1_1_PORT_DEF)" || { echo "RELEASE_1_1_PORT_DEF names no DEF"; exit 1; }
+	$(PYTHON) scripts/frame_def.py $(RELEASE_1_1_PORT_DEF) \
+	  --source "the routed port of release 1.1 (run release_1_1, commit 2c01fd0)" > signoff/frozen/ssr_port_release_1_1.def
