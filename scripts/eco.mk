@@ -1,4 +1,4 @@
-# The rate mux ECO of release 1.1 on release 1.0's routed port, which the top stands on. The ECO's RTL is the
+# The rate mux ECO of release 1.1 on the routed port, which the top stands on. The ECO's RTL is the
 # RTL with eco/rate_mux.patch applied, in a copy.
 ECO := $(BUILD)/eco
 ECO_RTL := $(ECO)/rtl
@@ -7,9 +7,10 @@ ECO_PORT_WORK ?= $(ECO)/ssr_port
 ECO_PORT_RESULTS = $(ECO_PORT_WORK)/results/asap7/ssr_port/base
 ECO_PORT_FINAL = $(ECO_PORT_WORK)/final
 
-# New cells go into free sites within 1.08 um and one row of the test mux; the fill there is taken out
-# and put back around them.
-ECO_FILL_WINDOW := 1080 270
+# New cells go into free sites within 2.16 um and two rows of the test mux; the fill there is taken out
+# and put back around them. Release 1.3's port, placed anew, had too little fill within 1.08 um and one
+# row for the test mux's second new gate.
+ECO_FILL_WINDOW := 2160 540
 ECO_FILL_CELLS := $(foreach vt,R L SL,$(foreach cell,FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10, \
   $(cell)_ASAP7_75t_$(vt)))
 
