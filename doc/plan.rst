@@ -1093,6 +1093,215 @@ configuration keeps release 1.1's die, rows, macro places, pins and pin order
 by a ``[frozen]`` table that starts from release 1.1's routed top, cut down to
 those items by ``scripts/frame_def.py``.
 
+Power and drop on the sustained workload (release 1.3)
+------------------------------------------------------
+
+Releases 1.0 to 1.2 took their power and drop from the whole workload run
+(9,621 ns). Most of that run is bring-up and register configuration, and the
+bench stops the word clocks during it: ``lclk_full`` runs in 1,709 of the
+run's 10,798 cclk cycles, so the lane domains were counted at about 16% of
+their rate. In service the word clocks never stop. From release 1.3 both
+levels count activity over a window of the full-load phase only
+(``[power] from_ns`` and ``to_ns`` of each sign-off configuration).
+
+The window
+~~~~~~~~~~
+
+The bench's ``workload`` test brings the design up, configures it, aligns it
+to ``bc0`` and then calls ``start_lanes()``, which releases the word clocks and
+starts every lane. In the run this happens at 5,010.3 ns. The lanes first
+carry eight stubs in every bin. Fourteen crossings later (14 x 28 x 0.891 ns
+= 349.3 ns, at 5,359.6 ns) they are set to three stubs a lane and crossing,
+which is the heavier load at the ports: from about 5,400 ns every port's
+``stub_valid`` is high in 54 of the 56 cycles of each 50 ns. The lanes stop
+44 crossings after the start, at 6,107.6 ns, and the word clocks run on
+through the drain. The window is therefore 5,400 to 6,100 ns (700 ns, 786
+cclk cycles). The bench is locked and prints no time, so these times come from
+a monitor that runs beside it.
+
+``make check-power-window`` runs the workload on the RTL with that monitor and
+checks the window in 50 ns bins: every port's ``cclk``, ``lclk_full`` and
+``lclk_half`` have the rising edges of their periods within one edge, every
+port's ``stub_valid`` is high in at least 90% of the cycles and no bin falls
+under 90% of the port's mean, every lane's aligner sends stubs and both sector
+streams send packets. ``make check-power-window-activity`` checks each level's
+sign-off activity against the window from the clocks' transitions a second,
+since the run's own clock count covers the whole run. A window from 4,800 ns
+fails on the stopped word clocks.
+
+Release 1.2 on the window
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On the window release 1.2's port draws 6.80 mW instead of 1.73 mW, and drops
+0.331% on VDD and 0.342% on VSS, over its 0.25% share. The top without its
+ports draws 40.2 mW, and each SRAM 2.74 mW of its Liberty's power, more than
+the specification's 1.2 mW, so the top's configuration adds nothing to it. The
+record ``power_window_release_1_2`` gives both levels, the top's drop with the
+ports' current, and the breakdown by group.
+
+In the port, the clocked load that does no work is, largest first:
+
+.. list-table:: Port loads on the window, release 1.2
+   :header-rows: 1
+
+   * - Registers
+     - Flip-flops
+     - mW
+     - Use in the window
+   * - ``drop_count`` and ``drop_gray`` of each lane FIFO
+     - 288
+     - 0.39
+     - none, no stub is dropped; a register with an enable in logic
+   * - the drop counts' synchronizers in the register block
+     - 288
+     - 0.38
+     - none, every count stands still
+   * - ``crossing_last``, ``crossing_next`` and ``offset`` of each aligner
+     - 243
+     - 0.32
+     - change once a frame (28 cycles) or at a new candidate
+   * - ``header_valid`` of each aligner
+     - 72
+     - 0.10
+     - read in every cycle while a lane hunts, once a frame when locked
+   * - the status synchronizers (locked, idle, mux)
+     - 40
+     - 0.05
+     - none once the lanes run
+
+The lane and cclk trees that clock them add to this: the lane tree's 55
+buffers take 1.02 mW and the cclk tree's 31 take 0.34 mW.
+
+The rest of the port's registers do work in every cycle at full load: the
+lanes' input words and header windows (0.87 mW), the phase counters, the FIFO
+pointers and the asynchronous FIFO's output register.
+
+Structure
+~~~~~~~~~
+
+Each structure below removes one load, and keeps every value that is read in
+the cycle it is read.
+
+* Drop counters. ``drop_count`` and ``drop_gray`` move behind a clock gate of
+  their own in each lane FIFO (``u_gate_drop``), open on a drop or a lane
+  reset. No register outside the lane FIFO reads them in any other cycle.
+* Drop-count crossing. In place of 16 synchronized Gray bits a lane, the lane
+  FIFO makes a change flag (``drop_changed``), set by the same edge that
+  changes the count and held for four lane cycles after the last change. One
+  two-stage synchronizer a lane takes the flag into cclk, and the Gray count
+  passes the same two stages as before, ``u_sync`` in ``g_sync_drop``, now
+  clocked by a gate (``u_gate_capture``) that opens while the synchronized
+  flag is high or the core reset is on. The flag outlasts the last change by
+  at least four cclk cycles at either rate, so the last captures sample a
+  settled count, and a capture during a change takes the old or the new count,
+  as the Gray synchronizer did. The core reset keeps the copy current after a
+  reset of the cclk side alone.
+* Aligner frame registers. ``offset`` and ``crossing_last`` move behind a gate
+  (``u_gate_frame``) that opens at a new candidate or a header, the only
+  cycles in which they load. ``crossing_next`` was loaded in every cycle from
+  ``crossing_last``. It is now loaded only in the cycle after
+  ``crossing_last`` moves (``u_gate_next``, with a one-bit register of the
+  frame enable), which gives it the same value in every cycle as before.
+* ``header_valid`` and the status synchronizers stay as they are. The first
+  is needed in every cycle of a hunt, and its enable would be the next
+  state of the frame logic, for 0.1 mW. The second are 40 flip-flops for
+  0.05 mW.
+
+How old a count can be when it is read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface document says that DROP_COUNT lags the lane domain by a few
+cycles, and it still does. Before, a drop reached the answer register after
+the two synchronizer stages, that is two to three cclk edges after the lane
+edge that counted it. Now the flag's two stages come first and the count's
+two stages follow on the next two edges, so a drop is seen four to five cclk
+edges after the lane edge that counted it. The register read itself is
+unchanged (the answer two cycles after ``reg_sel``), and no other latency
+changes.
+
+Cases
+~~~~~
+
+* A drop in the same cycle as a read of the lane's count, or in the cycle
+  before: the read returns the old count, as before, since the count reaches
+  the register block at least four edges later.
+* A count at its wrap: the Gray count changes one bit from 16'h8000 to 0, and
+  the flag is set as for any other drop.
+* A lane reset alone: it sets the flag and clears the count, so the copy
+  follows within five edges. A core reset alone: the copy is captured in every
+  cycle of the reset and equals the lane's count after it. A bus reset
+  touches neither.
+* A rate switch while a count changes: the flag is held four lane cycles,
+  which are four or eight cclk cycles. The flag and the count change only on
+  lane edges, so a pause of the lane clock while the mux changes over stops
+  both together, and the flag still outlasts the last change.
+* A lane whose word clock stops with the flag set keeps the gate open; the
+  copy then captures a count that no longer changes, at the cost of the
+  power of 16 flip-flops.
+* Scan: every new gate takes ``scan_en`` on its test enable, so shift clocks
+  every register as before. The synchronizer stages stay out of the chains,
+  by their names.
+* Power-up: the flag and the gated copies are unknown until the resets act.
+  The lane reset sets the flag, and the core reset opens the capture gates,
+  so the four-state run sees known counts once both resets have ended.
+
+Timing of the new enables
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new enable comes from registers of the gate's own clock within a cycle:
+``reset | drop | drop_changed`` from the lane reset register, the formatter's
+``word_valid`` and the FIFO's count; the capture enable from the flag's
+second synchronizer stage and the core reset register; the frame enable from
+the aligner's ``header_valid``, ``phase`` and window through the header
+judgement, the longest of them, about a third of the period at SS. The
+gates sit one level above their registers in the tree, so the enable's budget
+is the 891 ps period less the gate's lead and its setup. The slacks of the
+routed port are in the record ``power_window_release_1_3``.
+
+Effect on the trees and the grid
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane tree loses 288 + 216 free-running sinks of a port's nine lanes to 36
+gates, and the cclk tree 288 sinks to 9 gates and 9 synchronizers, so both
+trees lose buffers. The port's drop on the window has two parts: about
+0.9 mV at a cell beside an M5 strap and about 1.4 mV midway between straps,
+with peaks of 2.2 to 2.3 mV at the BUFx12f clock buffers (the asynchronous
+FIFO's output gate at the east edge, beyond the last strap, and lane tree
+leaves between straps). Lower power scales the drop down, but the peaks stay
+over the port's 1.75 mV. The port's M5 straps are its supply pins, which the
+chip's floorplan takes, so they stay. The grid is changed below them
+(section "Power grid and IR drop").
+
+Prediction
+~~~~~~~~~~
+
+.. list-table:: Prediction on the window
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - port
+     - 6.80 mW
+     - about 5.6 mW: 0.38 + 0.34 + 0.27 mW less in the three structures and
+       about 0.2 mW less in the trees
+   * - top without its ports
+     - 40.2 mW
+     - about 40.2 mW, unchanged RTL
+   * - design as the sign-off counts it
+     - 94.6 mW
+     - about 85 mW
+   * - port drop
+     - 0.342%
+     - under 0.25% with the grid change
+   * - top drop, with the ports' current
+     - see the record
+     - within 2.75%
+
+The sign-off configurations set their goals on ``power_mw`` at these
+figures with an allowance of 5%: 5.9 mW for the port and 89.0 mW for the
+design.
+
 Estimates and measured figures
 ------------------------------
 
