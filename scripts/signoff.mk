@@ -122,8 +122,10 @@ signoff-frame:
 
 # The frame of release 1.1's routed port (the rate mux ECO on release 1.0's port), which releases 1.2 and
 # 1.3 keep. RELEASE_1_1_PORT_DEF names build/eco/ssr_port/final/ssr_port.def in a build of release 1.1's commit.
+# The port has no macro, and the sign-off's comparison needs a cell in its start, so the frame keeps the
+# taps, which the same floorplan places in the same sites.
 .PHONY: signoff-port-frame
 signoff-port-frame:
 	test -n "$(RELEASE_1_1_PORT_DEF)" || { echo "RELEASE_1_1_PORT_DEF names no DEF"; exit 1; }
-	$(PYTHON) scripts/frame_def.py $(RELEASE_1_1_PORT_DEF) \
+	$(PYTHON) scripts/frame_def.py $(RELEASE_1_1_PORT_DEF) --macro TAPCELL_ASAP7_75t_L \
 	  --source "the routed port of release 1.1 (run release_1_1, commit 2c01fd0)" > signoff/frozen/ssr_port_release_1_1.def
