@@ -668,11 +668,17 @@ def sram_table(run, rows):
 def saving_table(run, rows):
     body = []
     sums = collections.Counter()
+    clock_rate = run.activity.port("cclk")[0]
+    if clock_rate <= 0.0:
+        raise Failure(f"{run.activity.path}: cclk does not toggle")
     for row in rows:
         write_now, read_now = row["clock_mw"]["wclk"], row["clock_mw"]["rclk"]
-        # One edge pair in each cycle whose enable is high
-        write_gated = write_now * row["write_enable"][1]
-        read_gated = read_now * row["read_enable"][1]
+        # One edge pair in each cycle whose enable is high. A pin that is gated already toggles in only a
+        # share of the cycles, so its power is first brought back to every cycle.
+        write_share = row["wclk"][0] / clock_rate
+        read_share = row["rclk"][0] / clock_rate
+        write_gated = write_now * row["write_enable"][1] / write_share if write_share > 0.0 else 0.0
+        read_gated = read_now * row["read_enable"][1] / read_share if read_share > 0.0 else 0.0
         saving = write_now + read_now - write_gated - read_gated
         sums.update(write_now=write_now, write_gated=write_gated, read_now=read_now, read_gated=read_gated,
                     saving=saving)
@@ -685,7 +691,9 @@ def saving_table(run, rows):
                  ("SRAM", "wclk mW", "wen_in high", "wclk gated mW", "rclk mW", "ren_in high", "rclk gated mW",
                   "Saving mW", f"Share of {run.name}"), body,
                  ("A gated clock pin is given one edge pair in each cycle in which its enable is high, so its power "
-                  "scales with the enable's duty. The gates' own power is not counted.",)), sums["saving"]
+                  "scales with the enable's duty. A pin that toggles in fewer cycles than cclk is taken at cclk's "
+                  "rate first, so a pin that is gated already shows no saving. The gates' own power is not "
+                  "counted.",)), sums["saving"]
 
 
 # Modules
