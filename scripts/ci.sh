@@ -45,6 +45,10 @@ step eco-rtl make --no-print-directory eco-rtl THREADS="$threads"
 step top-function signoff_only signoff/dalkey_ssr.toml lock,design,bench,mutants,coverage build/signoff/ci-top-function
 step port-design signoff_only signoff/ssr_port.toml lock,design build/signoff/ci-port-design
 
+# The power window on the RTL, and on a window that reaches into bring-up
+step power-window make --no-print-directory check-power-window THREADS="$threads"
+step power-window-broken-input make --no-print-directory check-power-window-fails THREADS="$threads"
+
 # Port flow through placement with its checks, the floorplan check, and the
 # netlist of that flow against the RTL
 step port-flow make --no-print-directory ci-port-flow THREADS="$threads"
