@@ -64,3 +64,5 @@ release_1_2,2026-12-21 09:20,b0e39f1,ssr_port,signoff (whole run with --release)
 release_1_2,2026-12-21 09:53,b0e39f1,dalkey_ssr,signoff (whole run with --release),58.5,,7.9,,0,4824.3,"SIGNOFF PASS dalkey_ssr: 31 passed; top laid out anew, DEF 1c7e7936c4721a3f as layout r7 of run power_recovery; frozen 4 of 4 against release 1.1's die, rows, macros and pins; power 30.72 mW (goal at most 32.0) with each SRAM counted at 1.2 mW, 24.40 mW of Liberty power; IR drop 0.69%; mutants 29 of 30; record 16 of 16; DRC 171 of 855 windows"
 release_1_2,2026-12-21 09:58,b0e39f1,dalkey_ssr,own checks,13.9,,7.9,,,,"make signoff: every step passed (80 minutes); clock gate checks against ungated copies and their broken inputs; flat timing all modes and corners; clock duty 444.8 / 445.4 / 445.1 ps (open row); rate switch with SDF, steady 439.6 and 445.1 ps; scan shift 18 chains; four-state and power-up; hold buffers 1053 and 1764; power breakdown sums to 30.723 mW"
 release_1_2,2026-12-21 10:12,b0e39f1,dalkey_ssr,hand-off,,,,,,,"make handoff on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.01 ps); the top's LEF is byte for byte release 1.1's; the port's LEF and Liberty equal release 1.1's"
+power_window_release_1_2,2026-12-21 12:30,b0e39f1,ssr_port,power and ir (window 5400 to 6100 ns),,,,,,,"release 1.2's port on the sustained workload: 6.797 mW (whole run 1.727); drop 0.331% VDD and 0.342% VSS over the 0.25% share, worst 2.40 mV at clkbuf_0__07400_"
+power_window_release_1_2,2026-12-21 12:45,b0e39f1,dalkey_ssr,power and ir (window 5400 to 6100 ns),,,,,,,"release 1.2's top on the sustained workload: 40.23 mW without the ports, 94.60 mW with them at 6.7967 mW each (whole run 30.72); each SRAM 2.74 mW of Liberty power; drop 0.946% VDD and 1.027% VSS with the ports' current"
