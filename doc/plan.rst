@@ -1202,10 +1202,19 @@ the cycle it is read.
   ``crossing_last``. It is now loaded only in the cycle after
   ``crossing_last`` moves (``u_gate_next``, with a one-bit register of the
   frame enable), which gives it the same value in every cycle as before.
-* ``header_valid`` and the status synchronizers stay as they are. The first
-  is needed in every cycle of a hunt, and its enable would be the next
-  state of the frame logic, for 0.1 mW. The second are 40 flip-flops for
-  0.05 mW.
+* The other loads of the list stay, each for a reason:
+
+  - ``header_valid`` (0.10 mW) is read in every cycle of a hunt, and its
+    enable would be the next state of the frame logic, including the wrap of
+    ``phase`` after a rate switch;
+  - the FIFOs' ``count`` and pointers and the aligner's ``stubs_left`` change
+    in 5 to 7% of the cycles at full load and are read in every cycle;
+  - the register block's bus registers (``wdata_q``, ``addr_q``) and its
+    answer register (``rdata_low``) would need the bus select as an enable,
+    which reaches the port's pin 500 ps into the cycle;
+  - the status synchronizers are 40 flip-flops for 0.05 mW, and the aligner's
+    one-bit frame state (``locked``, ``following``, ``second_header``,
+    ``bad_frames``) 45 flip-flops for 0.06 mW.
 
 How old a count can be when it is read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
