@@ -29,3 +29,8 @@ reason = "releases 1.2 and 1.3 are laid out anew on release 1.1's floorplan; the
 [power]
 from_ns = 5400.0
 to_ns = 6100.0
+
+# The plan's prediction for the design on the window, 85 mW, with 5% allowance
+[[goal]]
+figure = "power_mw"
+max = 89.0

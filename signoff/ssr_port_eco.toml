@@ -25,3 +25,8 @@ reason = "release 1.3's port is built anew from changed RTL; the start is the di
 [power]
 from_ns = 5400.0
 to_ns = 6100.0
+
+# The plan's prediction on the window, 5.6 mW, with 5% allowance
+[[goal]]
+figure = "power_mw"
+max = 5.9
