@@ -380,3 +380,6 @@ include scripts/register_gates.mk
 
 # Power window of the workload, on the RTL and in the sign-off's activity runs
 include scripts/power_window.mk
+
+# Drop counts of the port RTL against its lane counters
+include scripts/drop_count.mk

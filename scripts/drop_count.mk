@@ -1,0 +1,37 @@
+# Drop counts of the port RTL: each case of tests/drop_count/drop_count_tb.sv in a run of its own, judged on
+# its PASS line. The power-up case runs again with each reset pin released 20 ns after the other.
+DROP_COUNT := $(BUILD)/drop_count
+DROP_COUNT_BROKEN := $(BUILD)/drop_count_broken
+DROP_COUNT_CASES ?= traffic wrap resets rate stop scan power_up
+DROP_COUNT_RELEASES ?= lane_late core_late
+
+# One run: $(1) folder, $(2) plusargs, then FILE=COPY pairs in $(3)
+drop_count_run = mkdir -p $(1) \
+  && sh tests/drop_count/file_list.sh $(3) > $(1)/files.f \
+  && printf '%s\n' $(2) >> $(1)/files.f \
+  && (cd $(1) && rm -f run.log && $(call SIM_BENCH,files.f,drop_count_tb,$(SIM_SEED)) $(SIM_ONE_THREAD) > run.log 2>&1) \
+  && grep -q "^DROP COUNT PASS" $(1)/run.log
+
+drop_count_summary = grep -E "^drop count|^  (answers|change)|^DROP COUNT|^ERROR|: DROP_COUNT|capture edges|dropped" $(1)/run.log
+
+.PHONY: check-drop-count check-drop-count-fails
+check-drop-count:
+	test -n '$(value SIM_BENCH)' && test -n '$(value SIM_ONE_THREAD)' \
+	  || { echo "the tool include defines no SIM_BENCH or SIM_ONE_THREAD"; exit 1; }
+	status=0; \
+	for name in $(DROP_COUNT_CASES); do \
+	  $(call drop_count_run,$(DROP_COUNT)/$$name,+case=$$name,) || status=1; \
+	  $(call drop_count_summary,$(DROP_COUNT)/$$name) || { tail -5 $(DROP_COUNT)/$$name/run.log; status=1; }; \
+	done; \
+	for order in $(DROP_COUNT_RELEASES); do \
+	  $(call drop_count_run,$(DROP_COUNT)/power_up_$$order,+case=power_up +release=$$order,) || status=1; \
+	  $(call drop_count_summary,$(DROP_COUNT)/power_up_$$order) || status=1; \
+	done; \
+	exit $$status
+
+# The change flag held for one lane cycle instead of four: the copy then misses the last change of a burst
+check-drop-count-fails:
+	mkdir -p $(DROP_COUNT_BROKEN)
+	sed -f tests/cases/drop_flag_one_cycle.sed $(RTL_FOLDER)/ssr_lane_fifo.sv > $(DROP_COUNT_BROKEN)/ssr_lane_fifo.sv
+	! cmp -s $(RTL_FOLDER)/ssr_lane_fifo.sv $(DROP_COUNT_BROKEN)/ssr_lane_fifo.sv
+	$(call expect_failure,$(call drop_count_run,$(DROP_COUNT_BROKEN)/traffic,+case=traffic,rtl/ssr_lane_fifo.sv=$(DROP_COUNT_BROKEN)/ssr_lane_fifo.sv),DROP_COUNT [0-8] reads [0-9a-f]*. [0-9]* cclk edges after the lane moved on,$(DROP_COUNT_BROKEN)/traffic/run.log)
