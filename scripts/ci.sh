@@ -49,6 +49,10 @@ step port-design signoff_only signoff/ssr_port.toml lock,design build/signoff/ci
 step power-window make --no-print-directory check-power-window THREADS="$threads"
 step power-window-broken-input make --no-print-directory check-power-window-fails THREADS="$threads"
 
+# The drop counts' crossing on the port RTL, and with the change flag held one lane cycle
+step drop-count make --no-print-directory check-drop-count THREADS="$threads"
+step drop-count-broken-input make --no-print-directory check-drop-count-fails THREADS="$threads"
+
 # Port flow through placement with its checks, the floorplan check, and the
 # netlist of that flow against the RTL
 step port-flow make --no-print-directory ci-port-flow THREADS="$threads"

@@ -59,9 +59,15 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 
 # Clock-domain crossings
 [[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_fifo.drop_gray"]
+to = ["u_regs.g_sync_drop[*].u_sync.sync_stage1"]
+reason = "a lane's Gray drop count is copied only on edges that its capture gate passes, which opens while the lane's change flag, synchronized in u_sync_changed, is high, or while the core reset is on"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_aligner.locked", "g_lane[*].u_fifo.drop_changed", "g_lane[*].u_fifo.drop_gray", "g_lane[*].u_fifo.idle", "lane_reset", "u_async_fifo.read_gray", "u_async_fifo.write_gray", "u_rate_mux.on_full", "u_rate_mux.on_half", "u_regs.lane_enable", "u_regs.lane_soft_reset", "u_regs.rate_half"]
-reason = "lane status, the drop counts' change flags, the FIFO's Gray pointers, the lane reset, the mux enables, and the lane enables, soft reset and rate select each cross in a two-stage synchronizer; the Gray drop counts cross in two stages clocked while the synchronized change flag is high"
+from = ["g_lane[*].u_aligner.locked", "g_lane[*].u_fifo.drop_changed", "g_lane[*].u_fifo.idle", "lane_reset", "u_async_fifo.read_gray", "u_async_fifo.write_gray", "u_rate_mux.on_full", "u_rate_mux.on_half", "u_regs.lane_enable", "u_regs.lane_soft_reset", "u_regs.rate_half"]
+reason = "lane status, the drop counts' change flags, the FIFO's Gray pointers, the lane reset, the mux enables, and the lane enables, soft reset and rate select each cross in a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"
