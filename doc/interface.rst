@@ -543,7 +543,10 @@ not listed below reads as zero and ignores writes.
 All counters are 16 bits wide and wrap. A write to a read-only register is
 ignored. A lane is idle when it is disabled and its pipeline and FIFO are
 empty. STATUS and DROP_COUNT are synchronized from the lane domain and lag it
-by a few cycles.
+by a few cycles: an answer counts every drop made at least 5 cclk edges before
+``reg_ack`` (6 if a synchronizer stage resolves late), and may count later
+ones. A read within a few cycles of the start of a lane reset may return any
+value.
 
 Resets
 ------

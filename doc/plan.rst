@@ -825,7 +825,9 @@ Clock-domain crossings
    * - lclk
      - cclk
      - DROP_COUNT
-     - 16-bit Gray counts, two-stage synchronizers
+     - a change flag a lane through a two-stage synchronizer; the 16-bit Gray
+       count copied through two stages behind a gate that the synchronized
+       flag or the core reset opens (release 1.3)
    * - lclk
      - cclk
      - lane locked, lane idle, mux selection
@@ -1183,8 +1185,10 @@ Each structure below removes one load, and keeps every value that is read in
 the cycle it is read.
 
 * Drop counters. ``drop_count`` and ``drop_gray`` move behind a clock gate of
-  their own in each lane FIFO (``u_gate_drop``), open on a drop or a lane
-  reset. No register outside the lane FIFO reads them in any other cycle.
+  their own in each lane FIFO (``u_gate_drop``), open on a drop, a lane reset
+  and the four cycles that the change flag is held after them, since the flag
+  and its count-down share the gate. The counts load only on a drop or a
+  reset.
 * Drop-count crossing. In place of 16 synchronized Gray bits a lane, the lane
   FIFO makes a change flag (``drop_changed``), set by the same edge that
   changes the count and held for four lane cycles after the last change. One
@@ -1220,20 +1224,26 @@ How old a count can be when it is read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The interface document says that DROP_COUNT lags the lane domain by a few
-cycles, and it still does. Before, a drop reached the answer register after
-the two synchronizer stages, that is two to three cclk edges after the lane
-edge that counted it. Now the flag's two stages come first and the count's
-two stages follow on the next two edges, so a drop is seen four to five cclk
-edges after the lane edge that counted it. The register read itself is
-unchanged (the answer two cycles after ``reg_sel``), and no other latency
-changes.
+cycles, and gives the bound. In release 1.2 the copy's second stage held a
+count two cclk edges after the lane edge that made it (three when the first
+stage resolved late). Now the flag's two stages come first and the count's
+two stages follow, so the copy can stand up to four cclk edges behind the
+lane (five with a late first stage), and two (three) while the gate is
+already open from an earlier change. The answer register loads from the copy
+one edge later, as before. ``make check-drop-count`` measures the age of
+every answer against the lane's count in each case below and fails above four
+edges. The register read itself is unchanged (the answer two cycles after
+``reg_sel``), and no other latency changes.
 
 Cases
 ~~~~~
 
-* A drop in the same cycle as a read of the lane's count, or in the cycle
-  before: the read returns the old count, as before, since the count reaches
-  the register block at least four edges later.
+* A drop in the same cycle as a read of the lane's count returns the old
+  count, as in release 1.2. A drop in the cycle before returns the old count
+  while the capture gate is shut, and the new one when a change in the last
+  four lane cycles left it open. Release 1.2 returned the new count there.
+  Either is allowed, since the interface gives no order between a drop and a
+  read that close.
 * A count at its wrap: the Gray count changes one bit from 16'h8000 to 0, and
   the flag is set as for any other drop.
 * A lane reset alone: it sets the flag and clears the count, so the copy
@@ -1244,9 +1254,15 @@ Cases
   which are four or eight cclk cycles. The flag and the count change only on
   lane edges, so a pause of the lane clock while the mux changes over stops
   both together, and the flag still outlasts the last change.
-* A lane whose word clock stops with the flag set keeps the gate open; the
-  copy then captures a count that no longer changes, at the cost of the
-  power of 16 flip-flops.
+* A lane whose word clock stops with the flag set keeps its capture gate
+  open; the copy then captures a count that no longer changes, at the cost of
+  the power of 32 flip-flops and the gate. The word clock is the port's, so
+  up to nine gates can stay open so.
+* A lane reset moves the Gray count to 0 in one edge, which can change many
+  bits at once. With the capture gate open from a drop in the last few lane
+  cycles, a read within a few cycles of the reset's start can return a mixture
+  of the old count and 0. Release 1.2 had the same window at every lane
+  reset, and the interface document says so.
 * Scan: every new gate takes ``scan_en`` on its test enable, so shift clocks
   every register as before. The synchronizer stages stay out of the chains,
   by their names.
@@ -1262,17 +1278,47 @@ Every new enable comes from registers of the gate's own clock within a cycle:
 ``word_valid`` and the FIFO's count; the capture enable from the flag's
 second synchronizer stage and the core reset register; the frame enable from
 the aligner's ``header_valid``, ``phase`` and window through the header
-judgement, the longest of them, about a third of the period at SS. The
-gates sit one level above their registers in the tree, so the enable's budget
-is the 891 ps period less the gate's lead and its setup. The slacks of the
-routed port are in the record ``power_window_release_1_3``.
+judgement, the longest of them: 639.5 ps at SS on the first routed port, from
+``history`` through the slice and the crossing compare, 72% of the period.
+The gates sit one level above their registers in the tree, about 60 ps ahead,
+so the enable's budget is the 891 ps period less that lead and the gate's
+setup. On the first routed port of the release the sign-off's own timing gave
+these worst slacks:
+
+.. list-table:: Enable slack of the new gates, first routed port
+   :header-rows: 1
+
+   * - Gate
+     - Setup at SS
+     - Hold at FF
+   * - ``u_gate_frame``
+     - 138.8 ps
+     - 107.8 ps
+   * - ``u_gate_drop``
+     - 226.8 ps
+     - 89.7 ps
+   * - ``u_gate_capture``
+     - 309.8 ps
+     - 66.6 ps
+   * - ``u_gate_next``
+     - 609.9 ps
+     - 58.8 ps
+
+The record ``power_window_release_1_3`` gives those of the released port.
 
 Effect on the trees and the grid
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The lane tree loses 288 + 216 free-running sinks of a port's nine lanes to 36
-gates, and the cclk tree 288 sinks to 9 gates and 9 synchronizers, so both
-trees lose buffers. The port's drop on the window has two parts: about
+The lane tree loses 288 + 216 free-running sinks of a port's nine lanes to 27
+gates, and the cclk tree 288 sinks to 9 gates and 18 synchronizer flip-flops.
+On the first routed port the lane tree's free-running part still has 66
+buffers (55 in release 1.2), though it drives 854 registers instead of 1,376,
+and 603 buffers lie behind gates (530), while the cclk tree went from 31 to
+28. The trees' power still falls, to 0.92 mW in the lane tree and 0.31 mW in
+the cclk tree (1.02 and 0.34 mW). The lane tree's insertion is 198.0 to
+232.5 ps at SS with 34.5 ps of skew (188.8 to 219.6 ps and 30.8 ps), within
+420 and 80 ps, and each gate's clock pin lies about 60 ps ahead of its
+registers. The port's drop on the window has two parts: about
 0.9 mV at a cell beside an M5 strap and about 1.4 mV midway between straps,
 with peaks of 2.2 to 2.3 mV at the BUFx12f clock buffers (the asynchronous
 FIFO's output gate at the east edge, beyond the last strap, and lane tree
