@@ -25,6 +25,14 @@ worked the fill count and answer gates (every cause of a change in the gate's
 cycle, stores with clears, flushes and resets, accesses answered in their
 first cycle, back to back, timed out and reset), their enable timing and hold
 cost, and the revised memory taps through the section and a routed layout.
+Findings 34 to 45 come from a review of the plan's section "Power and drop on
+the sustained workload (release 1.3)" by a reader with no part in the change,
+who worked a window that starts in a pause, a drop next to a read, a count at
+its wrap, each reset alone in mid-traffic with a read right after it, a rate
+switch while a count changes, a stopped word clock, scan and the four-state
+power-up, the new gates' enable timing and the port's trees through the
+section, the RTL and the first routed port of the release, and wrote ``make
+check-drop-count``.
 
 The covering runs are the bench runs named below and steps of the flow and of
 sign-off. The status column is updated as those runs land.
@@ -375,8 +383,121 @@ sign-off. The status column is updated as those runs land.
      - One gate a port, which drives only the 32 registers near that port.
      - ``make hold-buffers``, run ``release_1_2``
      - fixed, commit 91d1dc4
+   * - 34
+     - medium
+     - The plan said that a drop in the cycle of a read of that lane's
+       DROP_COUNT, or in the cycle before, returns the old count as before.
+       Simulated, release 1.2 returned the new count for a drop in the cycle
+       before (31 of 31 answers), and release 1.3 returns the new one when the
+       capture gate is open from an earlier drop (8 of 31 under traffic).
+     - The plan gives both outcomes and that the interface allows either.
+     - ``make check-drop-count``
+     - fixed, commit d3269ec
+   * - 35
+     - medium
+     - The plan counted the edges to the copy's second stage as those to the
+       answer and gave four to five; the answer stands up to four cclk edges
+       behind the lane (two in release 1.2), and two while the gate is open.
+     - The plan gives the copy's age with and without an open gate, and the
+       answer one edge later.
+     - ``make check-drop-count`` (fails above four edges)
+     - fixed, commit d3269ec
+   * - 36
+     - low
+     - The interface's "lag it by a few cycles" gave no bound that a bench can
+       check, and the lag doubled.
+     - The interface gives the bound: an answer counts every drop made at least
+       5 cclk edges before ``reg_ack`` (6 with a late synchronizer stage).
+     - ``make check-drop-count``
+     - fixed, commit d3269ec
+   * - 37
+     - medium
+     - The plan put the frame enable's path at about a third of the period; on
+       the first routed port it is 639.5 ps at SS, 72% of it, and the record it
+       cited did not exist yet.
+     - The plan gives the longest path and each gate's measured setup and hold
+       slack.
+     - the sign-off's ``slack``
+     - fixed, commit d3269ec
+   * - 38
+     - medium
+     - The plan named power goals of 5.9 and 89.0 mW that no configuration held
+       when the review read it.
+     - Both goals are in the levels' configurations.
+     - the sign-off's ``goals``
+     - fixed, commit 3670aac
+   * - 39
+     - medium
+     - The plan said the grid is changed below the M5 straps, but no change had
+       landed, and the first routed port drops 0.297% on VDD and 0.272% on VSS
+       on the window.
+     - See the grid change of the plan's section "Power grid and IR drop".
+     - the sign-off's ``ir``
+     - open
+   * - 40
+     - low
+     - The plan said both trees lose buffers and the lane tree gets 36 gates.
+       The lane tree's free-running part has 66 buffers (55 before) and 27
+       gates, 9 gates sit on cclk, and cclk has 28 buffers (31).
+     - The plan gives the counts of the routed port; the trees' power still
+       falls.
+     - the sign-off's ``power`` and ``clocks``
+     - fixed, commit d3269ec
+   * - 41
+     - low
+     - The crossing table still showed DROP_COUNT as synchronized Gray counts,
+       and the sign-off entry listed ``drop_gray`` as a plain synchronizer, so
+       the capture gate's dependence on the flag was never judged.
+     - The table has the new row, and ``drop_gray`` is a qualified crossing
+       into the copy.
+     - the sign-off's ``crossings`` (13 of 13)
+     - fixed, commit be9e8cf
+   * - 42
+     - low
+     - The plan said the drop gate opens on a drop or a lane reset (it also
+       opens for the four cycles of the flag), and that a stopped word clock
+       with the flag set costs 16 flip-flops (32 and the gate, in up to nine
+       lanes).
+     - Reworded.
+     - ``make check-drop-count`` (stop case)
+     - fixed, commit d3269ec
+   * - 43
+     - low
+     - The section cited the record ``power_window_release_1_2``, which had not
+       landed.
+     - The record is in ``runs/``.
+     - none needed
+     - fixed, commit b82ec62
+   * - 44
+     - low
+     - A lane reset moves the Gray count to 0 in one edge; with the capture
+       gate open, a read in the next cycles can return a mixture of the old
+       count and 0. Release 1.2 had the same window at every lane reset. Found
+       by reasoning; a simulation without delays cannot show it.
+     - The interface says that a read within a few cycles of a lane reset's
+       start may return any value.
+     - none (reasoning only)
+     - documented, commit d3269ec
+   * - 45
+     - medium
+     - The port's frame for the ``[frozen]`` table held no cell, and the sign-
+       off stopped (``start.v holds no cell in ssr_port``).
+     - The frame keeps release 1.1's taps.
+     - the sign-off's ``frozen`` (3 of 3)
+     - fixed, commit 1b9d559
 
-The same review found these cases clean: the NAND combiner and test mux give
+The review of release 1.3's port change found these cases clean: windows
+that start at 5,000 or 5,360 ns fail ``make check-power-window`` (word clocks
+stopped, and too few stubs in the first bin); inside the window no stub is
+dropped, so the drop gates stay shut; every answer of ``make
+check-drop-count`` was a count the lane held, at the 16'hFFFF wrap, after each
+reset alone, across rate writes both ways and with a stopped word clock; every
+new gate takes ``scan_en`` on its test enable, the synchronizer stages keep
+their names and stay out of the chains (7,051 flops in two chains), and the
+four-state run passes; the new aligner ran in step with release 1.2's for two
+million cycles with no difference.
+
+The review of the rate mux ECO found these cases clean: the NAND combiner and test mux give
 the AND-OR's and AO22's logic with the same unknown-state behaviour; a rate
 switch in each direction on the patched RTL passes with 445.5 ps phases; the
 power-up bench from the slowest mux starts passes on the patched RTL and
