@@ -68,7 +68,7 @@ check-register-gates-fails:
 	$(call expect_failure,$(call top_gate_run,workload,$(REGISTER_GATES_BROKEN)/top_workload,rtl/ssr_bin_writer.sv=$(REGISTER_GATES_BROKEN)/ssr_bin_writer.sv),u_count_gate_check: fill count,$(REGISTER_GATES_BROKEN)/top_workload/run.log)
 
 # Timing of the register gates on a routed top (results/ and port/ as the flow leaves them): slews on the
-# cclk tree against the tree builder's limit, each gate's clock pin against its registers, its enable at
+# cclk tree against the clock trees' slew limit, each gate's clock pin against its registers, its enable at
 # every corner, the paths into and out of the gated registers, and the hold buffers in front of the answer
 # registers. Passes on every corner's PASS line.
 GATE_TIMING_LAYOUT ?= $(TOP_WORK)
@@ -88,7 +88,7 @@ define gate_timing_run
 	  && grep -q "^GATE TIMING PASS" $(4).txt
 endef
 
-# The tree builder's slew limit, as the top's clock tree settings give it
+# The clock trees' slew limit, as the top's clock tree settings give it (the tree builder aims under it)
 CLOCK_TREE_SLEW_LIMIT := $(shell sed -n 's/^export CLOCK_TREE_MAX_SLEW = //p' flow/dalkey_ssr/clock_tree.mk)
 
 .PHONY: gate-timing gate-timing-fails

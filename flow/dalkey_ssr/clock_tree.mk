@@ -6,7 +6,11 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/top_clock_tree.tcl
 export CLOCK_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L
 export CLOCK_TREE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TREE_MAX_SKEW = 40
+# Clock slew limit of the top's trees, which make gate-timing checks on the routed top. The tree builder aims
+# CLOCK_TREE_SLEW_MARGIN under it, because its leaves came 3 to 6 ps over their estimate after routing.
 export CLOCK_TREE_MAX_SLEW = 70
+export CLOCK_TREE_SLEW_MARGIN = 10
+export CLOCK_TREE_SLEW_AIM = $(shell expr $(CLOCK_TREE_MAX_SLEW) - $(CLOCK_TREE_SLEW_MARGIN))
 export MEMORY_MASTER = fakeregfile_128x64
 export MEMORY_CLOCK_PINS = rclk wclk
 # Each memory clock pin has a clock gate of its own (the RTL's bin memory): the gate stands in for the pin
@@ -20,6 +24,8 @@ export MEMORY_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 # same level wherever they sit.
 export MEMORY_CLOCK_LEAD = 60
 export MEMORY_CLOCK_ROOT_LEVELS = 3
+# A feed is hung only on a tree net that passes within this distance of it, so that the stub is short
+export MEMORY_CLOCK_TAP_REACH = 60
 
 # Repair with propagated clocks: the constraints are read again once the trees stand, because the port
 # budgets count from the mean clock arrival

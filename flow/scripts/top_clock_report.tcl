@@ -131,3 +131,65 @@ proc clock_report { channel } {
   }
   array unset ::port_pin_arrival
 }
+
+# Nets of a clock tree from a cell's output down through buffers, inverters and clock gates, each with its
+# worst load slew. The memories' own pins are left to the memory checks.
+proc clock_tree_slews { root } {
+  set rows {}
+  set pending [list [net_of [[ord::get_db_block] findInst $root] Y]]
+  set seen [dict create]
+  while { [llength $pending] } {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if { $net eq "NULL" || [dict exists $seen [$net getName]] } {
+      continue
+    }
+    dict set seen [$net getName] 1
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if { ![$iterm isInputSignal] || $master eq $::env(MEMORY_MASTER) } {
+        continue
+      }
+      set pin "[plain_name [$inst getName]]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $pin] slew_max]
+      if { $slew ne "" && $slew > $worst } {
+        set worst $slew
+        set worst_pin $pin
+      }
+      if { [regexp {^(BUF|INV|CKINV|HB)} $master] } {
+        lappend pending [net_of $inst Y]
+      } elseif { [string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK" } {
+        lappend pending [net_of $inst GCLK]
+      }
+    }
+    if { $worst_pin ne "" } {
+      lappend rows [list $net $worst $worst_pin]
+    }
+  }
+  return $rows
+}
+
+proc clock_slew_report { channel root } {
+  set rows [lsort -real -decreasing -index 1 [clock_tree_slews $root]]
+  set over_aim {}
+  set over_limit {}
+  foreach row $rows {
+    if { [lindex $row 1] > $::env(CLOCK_TREE_SLEW_AIM) } {
+      lappend over_aim $row
+    }
+    if { [lindex $row 1] > $::env(CLOCK_TREE_MAX_SLEW) } {
+      lappend over_limit $row
+    }
+  }
+  lassign [lindex $rows 0] net worst pin
+  puts $channel [format "clock tree of %s: %d nets, worst slew %.1f ps at %s, %d over the aim of %s ps, %d over the limit of %s ps" \
+    $root [llength $rows] $worst $pin [llength $over_aim] $::env(CLOCK_TREE_SLEW_AIM) [llength $over_limit] \
+    $::env(CLOCK_TREE_MAX_SLEW)]
+  foreach row $over_aim {
+    lassign $row net slew pin
+    puts $channel [format "  slew %.1f ps at %s, net %s" $slew $pin [$net getName]]
+  }
+}

@@ -1,7 +1,7 @@
 # Options of the tree builder, and the memories' clock branches taken off cclk before the trees are built
 set ::env(CTS_ARGS) [list -buf_list $::env(CLOCK_TREE_BUFFERS) -root_buf $::env(CLOCK_TREE_ROOT_BUFFER) \
   -tree_buf $::env(CLOCK_TREE_ROOT_BUFFER) -max_skew $::env(CLOCK_TREE_MAX_SKEW) \
-  -max_slew $::env(CLOCK_TREE_MAX_SLEW) -repair_clock_nets]
+  -max_slew $::env(CLOCK_TREE_SLEW_AIM) -repair_clock_nets]
 
 # The tree builder would put the memories on the ports' tree, well ahead of the column's registers. Each
 # memory clock pin sits behind a clock gate of its own: the gate's clock pin is taken off cclk, so that the

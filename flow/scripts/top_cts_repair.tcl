@@ -2,35 +2,27 @@
 source $::env(FLOW_SCRIPTS)/top_clock_report.tcl
 set block [ord::get_db_block]
 
-# Root of a net through buffers and inverters alone, so that gated branches keep their gate as root
-proc buffer_root_name { net } {
-  for { set depth 0 } { $depth < 32 } { incr depth } {
-    set driver [driver_iterm $net]
-    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
-      break
-    }
-    set net [net_of [$driver getInst] A]
-  }
-  return [clock_root_name $net]
-}
-
-# Leaf nets of the ungated cclk register tree: driven by a tree cell, with a register clock pin among
-# their loads
-set leaves {}
-foreach net [$block getNets] {
-  set driver [driver_iterm $net]
-  if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if { [$iterm isInputSignal] && [is_flop_master [[$iterm getInst] getMaster]] \
-      && [[$iterm getMTerm] getName] eq "CLK" } {
-      if { [buffer_root_name $net] eq $::env(MEMORY_CLOCK_ROOT) } {
-        lappend leaves $net [$driver getAvgXY]
+# Nets of the ungated register tree under the memories' root, reached through buffers and inverters alone,
+# each with its level below the root and whether it carries the clock inverted
+proc register_tree_nets { root } {
+  set rows {}
+  set pending [list [list [net_of [[ord::get_db_block] findInst $root] Y] 0 0]]
+  while { [llength $pending] } {
+    lassign [lindex $pending 0] net level inverted
+    set pending [lrange $pending 1 end]
+    lappend rows $net $level $inverted
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { ![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master] } {
+        continue
       }
-      break
+      set next [net_of [$iterm getInst] Y]
+      if { $next ne "NULL" } {
+        lappend pending [list $next [expr { $level + 1 }] [expr { $inverted ^ [string match INV* $master] }]]
+      }
     }
   }
+  return $rows
 }
 
 set ::clock_tree_built 1
@@ -62,12 +54,14 @@ proc column_mean_arrival {} {
 
 # Memory clocks
 # Each memory gets a small buffer of its own for its two clock gates, fed from the register tree at the
-# level whose arrival puts the memory's clock pins nearest MEMORY_CLOCK_LEAD ahead of the column's
+# net whose arrival puts the memory's clock pins nearest MEMORY_CLOCK_LEAD ahead of the column's
 # registers. That covers most of the memory's 50 ps of hold at its inputs, while its read data still
-# leaves late enough for the registers behind it. A fixed number of levels above the nearest leaf missed
-# this by up to 150 ps, because the leaves sit at different depths of the tree. The nets within
-# MEMORY_CLOCK_ROOT_LEVELS of the root are left out: loaded with several feeds, a net near the root slowed
-# the edges of half the tree. The taps load the tree and move the registers, so the levels are chosen a
+# leaves late enough for the registers behind it. The leaves sit at different depths of the tree, so the
+# net is chosen by arrival, not by level. The nets within MEMORY_CLOCK_ROOT_LEVELS of the root are left
+# out: loaded with several feeds, a net near the root slowed the edges of half the tree. Only nets with a
+# pin within MEMORY_CLOCK_TAP_REACH of the feed are taken. Release 1.2 searched the nearest leaf's
+# branch alone, and four memories hung on a third-level net across 220 um of wire, 148.5 ps of slew at
+# their feeds after routing. The taps load the tree and move the registers, so the nets are chosen a
 # second time once every memory hangs on it.
 proc memory_arrival { memory } {
   set latest ""
@@ -80,11 +74,25 @@ proc memory_arrival { memory } {
   return $latest
 }
 
-# Up the tree until the memory clocks ahead of the target, then the nearer of the last two
+proc driver_arrival { net } {
+  set driver [driver_iterm $net]
+  set arrival [lindex [rise_arrival [get_pins [plain_name [[$driver getInst] getName]]/[[$driver getMTerm] getName]]] 2]
+  return [expr { $arrival eq "" ? 1e9 : $arrival }]
+}
+
+# Nets in order of their own arrival, latest first, from the first one that is ahead of the target: the
+# first net that clocks the memory ahead of the target ends the search, and the nearer of it and the one
+# before is kept
 proc choose_memory_feed { memory buffer feeds target } {
+  set order [lsort -real -decreasing -index 1 [lmap feed $feeds { list $feed [driver_arrival $feed] }]]
+  set i 0
+  while { $i < [llength $order] - 1 && [lindex $order $i 1] > $target } {
+    incr i
+  }
   set chosen ""
   set chosen_arrival ""
-  foreach feed $feeds {
+  foreach pair [lrange $order $i end] {
+    set feed [lindex $pair 0]
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $feed
     estimate_parasitics -placement
@@ -102,48 +110,51 @@ proc choose_memory_feed { memory buffer feeds target } {
   return [list $chosen $chosen_arrival]
 }
 
+# Shortest way from a place to a pin of the net, feeds left out, in microns
+proc net_reach { net x y { feeds {} } } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set reach 1e12
+  foreach iterm [$net getITerms] {
+    if { [$iterm getInst] in $feeds } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set reach [expr { min($reach, (abs($pin_x - $x) + abs($pin_y - $y)) / double($dbu)) }]
+  }
+  return $reach
+}
+
 set memory_pins [dict create]
 foreach { memory iterm } $::memory_clock_pins {
   dict lappend memory_pins $memory $iterm
 }
+set tree_nets {}
+foreach { net level inverted } [register_tree_nets $::env(MEMORY_CLOCK_ROOT)] {
+  if { $level >= $::env(MEMORY_CLOCK_ROOT_LEVELS) && !$inverted } {
+    lappend tree_nets $net $level
+  }
+}
 set memory_taps {}
 dict for { memory iterms } $memory_pins {
   lassign [[lindex $iterms 0] getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach { net place } $leaves {
-    lassign $place found leaf_x leaf_y
-    set distance [expr { abs($leaf_x - $x) + abs($leaf_y - $y) }]
-    if { $distance < $best_distance } {
-      set best $net
-      set best_distance $distance
-    }
-  }
-
-  # Nets of the same polarity from the leaf up, short of the root's levels
-  set chain {}
-  set inverted 0
-  set feed $best
-  while { 1 } {
-    lappend chain $feed $inverted
-    set driver [driver_iterm $feed]
-    if { $driver eq "NULL" || ![regexp {^(BUF|INV)} [set master [[[$driver getInst] getMaster] getName]]] } {
-      break
-    }
-    if { [string match INV* $master] } {
-      set inverted [expr { !$inverted }]
-    }
-    set feed [net_of [$driver getInst] A]
-  }
   set feeds {}
-  set usable [expr { [llength $chain] / 2 - $::env(MEMORY_CLOCK_ROOT_LEVELS) }]
-  foreach { net odd } [lrange $chain 0 [expr { 2 * $usable - 1 }]] {
-    if { !$odd } {
+  set nearest ""
+  set nearest_reach 1e12
+  foreach { net level } $tree_nets {
+    set reach [net_reach $net $x $y]
+    set level_of([$net getName]) $level
+    if { $reach <= $::env(MEMORY_CLOCK_TAP_REACH) } {
       lappend feeds $net
+    }
+    if { $reach < $nearest_reach } {
+      set nearest $net
+      set nearest_reach $reach
     }
   }
   if { [llength $feeds] == 0 } {
-    lappend feeds $best
+    puts [format "Memory clock of %s: no tree net within %s um, the nearest is %s at %.1f um" \
+      [plain_name [$memory getName]] $::env(MEMORY_CLOCK_TAP_REACH) [$nearest getName] $nearest_reach]
+    lappend feeds $nearest
   }
 
   set name "clkbuf_memory_[regsub -all {\W} [plain_name [$memory getName]] _]"
@@ -156,19 +167,114 @@ dict for { memory iterms } $memory_pins {
   }
   $buffer setLocation [expr { int($x) }] [expr { int($y) }]
   $buffer setPlacementStatus PLACED
-  lappend memory_taps $memory $buffer $feeds $best
+  lappend memory_taps $memory $buffer $feeds $x $y
 }
 
+set feed_buffers [lmap { memory buffer feeds x y } $memory_taps { set buffer }]
 foreach pass { first second } {
+  estimate_parasitics -placement
   set column_mean [column_mean_arrival]
   set memory_target [expr { $column_mean - $::env(MEMORY_CLOCK_LEAD) }]
-  foreach { memory buffer feeds leaf } $memory_taps {
+  foreach { memory buffer feeds x y } $memory_taps {
     lassign [choose_memory_feed $memory $buffer $feeds $memory_target] chosen arrival
-    puts [format "Memory clock of %s, %s pass: %s on %s, %d levels above the leaf %s, %.1f ps against a target of %.1f ps" \
-      [plain_name [$memory getName]] $pass [$buffer getName] [$chosen getName] [lsearch $feeds $chosen] \
-      [$leaf getName] $arrival $memory_target]
+    puts [format "Memory clock of %s, %s pass: %s on %s, level %d, %.1f um away, %.1f ps against a target of %.1f ps" \
+      [plain_name [$memory getName]] $pass [$buffer getName] [$chosen getName] $level_of([$chosen getName]) \
+      [net_reach $chosen $x $y $feed_buffers] $arrival $memory_target]
   }
 }
+
+# Clock net slews
+# The tree builder judges its nets by a wire estimate of its own, and the feeds come after it. Its long
+# upper wires came to 76 to 93 ps after routing where it had seen them within its aim. Each net of cclk's
+# tree over its bound by the placement estimate is mended, a few rounds at most. The bound is the aim for
+# nets of the smaller tree buffers and the limit for those of the largest, the clock mux and the gates:
+# the estimate ran 3 to 6 ps under the routed slew on the leaves and 10 to 30% over it on the long upper
+# wires. A smaller buffer is made larger; the largest shares its loads with a copy of itself beside it,
+# split across the wider side of their spread, which keeps the branch's delay; another driver gets a
+# buffer beside it; a single far load gets a buffer half way.
+proc share_loads { inst net name } {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set sorted [lsort -integer -index $axis $loads]
+  set copy [odb::dbInst_create $block [$inst getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [net_of $inst A]
+  [$copy findITerm Y] connect $copy_net
+  foreach load [lrange $sorted [expr { [llength $sorted] / 2 }] end] {
+    [lindex $load 0] disconnect
+    [lindex $load 0] connect $copy_net
+  }
+  $copy setLocation {*}[$inst getLocation]
+  $copy setPlacementStatus PLACED
+}
+
+proc repair_clock_slews { root } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set sizes $::env(CLOCK_TREE_BUFFERS)
+  set added 0
+  for { set round 1 } { $round <= 4 } { incr round } {
+    estimate_parasitics -placement
+    set over {}
+    foreach row [clock_tree_slews $root] {
+      set master [[[driver_iterm [lindex $row 0]] getInst] getMaster]
+      set bound [expr { [lsearch -exact [lrange $sizes 1 end] [$master getName]] >= 0 \
+        ? $::env(CLOCK_TREE_SLEW_AIM) : $::env(CLOCK_TREE_MAX_SLEW) }]
+      if { [lindex $row 1] > $bound } {
+        lappend over $row
+      }
+    }
+    if { ![llength $over] } {
+      break
+    }
+    foreach row $over {
+      lassign $row net slew pin
+      set inst [[driver_iterm $net] getInst]
+      set master [[$inst getMaster] getName]
+      set size [lsearch -exact $sizes $master]
+      set loads [llength [lsearch -all [lmap iterm [$net getITerms] { $iterm isInputSignal }] 1]]
+      lassign [[driver_iterm $net] getAvgXY] found x y
+      if { $size > 0 } {
+        set master [lindex $sizes $size-1]
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        set action "driver made $master"
+      } elseif { ![regexp {^(BUF|INV)} $master] } {
+        insert_buffer -buffer_cell $::env(CLOCK_TREE_ROOT_BUFFER) -net [get_nets [$net getName]] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name clkbuf_slew_$added -net_name clknet_slew_$added
+        set action "buffer after its driver"
+      } elseif { $loads > 1 } {
+        share_loads $inst $net clkbuf_slew_$added
+        set action "half its loads on a copy of its driver"
+      } else {
+        set load [lsearch -inline [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : "" } }] ?*]
+        lassign [$load getAvgXY] found load_x load_y
+        insert_buffer -buffer_cell $::env(CLOCK_TREE_ROOT_BUFFER) -net [get_nets [$net getName]] \
+          -location [list [expr { ($x + $load_x) / 2.0 / $dbu }] [expr { ($y + $load_y) / 2.0 / $dbu }]] \
+          -buffer_name clkbuf_slew_$added -net_name clknet_slew_$added
+        set action "buffer half way"
+      }
+      incr added
+      puts [format "Clock slew, round %d: %.1f ps at %s on %s, %s" $round $slew $pin [$net getName] $action]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+clock_slew_report stdout $::env(MEMORY_CLOCK_ROOT)
+repair_clock_slews $::env(MEMORY_CLOCK_ROOT)
+clock_slew_report stdout $::env(MEMORY_CLOCK_ROOT)
 global_connect
 detailed_placement
 estimate_parasitics -placement
@@ -234,3 +340,4 @@ estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 clock_report stdout
+clock_slew_report stdout $::env(MEMORY_CLOCK_ROOT)
