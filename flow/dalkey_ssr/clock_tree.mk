@@ -7,7 +7,7 @@ export CLOCK_TREE_BUFFERS = BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_7
 export CLOCK_TREE_ROOT_BUFFER = BUFx12f_ASAP7_75t_L
 export CLOCK_TREE_MAX_SKEW = 40
 # Clock slew limit of the top's trees, which make gate-timing checks on the routed top. The tree builder aims
-# CLOCK_TREE_SLEW_MARGIN under it, because its leaves came 3 to 6 ps over their estimate after routing.
+# CLOCK_TREE_SLEW_MARGIN under it, because its leaves came up to 6 ps over their estimate after routing.
 export CLOCK_TREE_MAX_SLEW = 70
 export CLOCK_TREE_SLEW_MARGIN = 10
 export CLOCK_TREE_SLEW_AIM = $(shell expr $(CLOCK_TREE_MAX_SLEW) - $(CLOCK_TREE_SLEW_MARGIN))

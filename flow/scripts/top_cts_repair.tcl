@@ -188,7 +188,7 @@ foreach pass { first second } {
 # upper wires came to 76 to 93 ps after routing where it had seen them within its aim. Each net of cclk's
 # tree over its bound by the placement estimate is mended, a few rounds at most. The bound is the aim for
 # nets of the smaller tree buffers and the limit for those of the largest, the clock mux and the gates:
-# the estimate ran 3 to 6 ps under the routed slew on the leaves and 10 to 30% over it on the long upper
+# the estimate ran up to 6 ps under the routed slew on the leaves and 10 to 40% over it on the long upper
 # wires. A smaller buffer is made larger; the largest shares its loads with a copy of itself beside it,
 # split across the wider side of their spread, which keeps the branch's delay; another driver gets a
 # buffer beside it; a single far load gets a buffer half way.
