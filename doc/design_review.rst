@@ -359,14 +359,17 @@ sign-off. The status column is updated as those runs land.
        1.1 (worst 114.2 ps there). The memory feeds are hung after the tree
        builder's net repair, and no step checks slews after that.
      - The answer gates are one a port, and the memory feeds have small
-       inputs. Ten nets at SS stay over the tree builder's target in the
-       release, the worst 148.5 ps at the input of ``u_bin_ram5``'s feed
-       buffer, whose tap net reaches it over a long wire. They are within the
-       sign-off's slew limit. ``make gate-timing`` lists them and fails on
-       them, and is not part of ``make signoff``.
-     - ``make gate-timing``, ``clocks`` and ``electrical`` of the top's
-       sign-off
-     - open, listed
+       inputs. Release 1.2 still left ten nets at SS over 70 ps, the worst
+       148.5 ps at the input of ``u_bin_ram5``'s feed buffer, whose tap net
+       reached it over 220 um of wire. The tree builder now aims 10 ps under
+       the 70 ps limit, each feed hangs on a tree net within 60 um of it, and
+       after the feeds every net of cclk's tree over its bound by the
+       placement estimate is mended. The routed top has no net over 70 ps at
+       SS or FF (worst 64.8 ps).
+     - ``make gate-timing`` at SS and FF, run ``clock_slews``; the top's
+       sign-off not run on that layout
+     - fixed in the flow, commit 36ac5e3; release 1.2's layout keeps the
+       ten nets
    * - 33
      - low
      - The single answer gate's branch reached its 256 registers 14.8 ps after

@@ -994,14 +994,18 @@ every other cell.
 
 A fixed count of levels no longer serves, because the leaves sit at
 different depths of the tree: the first layout with four levels spread the
-memories' pins over 157 ps. The flow walks up from the nearest leaf and takes
-the level at which the memory's pins come nearest a lead of 60 ps on the
-column's mean register arrival (``MEMORY_CLOCK_LEAD``), about one level of
-the tree, and leaves out the three nets nearest the root
-(``MEMORY_CLOCK_ROOT_LEVELS``). The taps load the tree and move the registers
-they are measured against, so the levels are chosen a second time once every
-memory hangs on the tree, and the column's mean is measured again before the
-ports are aligned to it. Three earlier versions show why. Measured against
+memories' pins over 157 ps. The flow takes the net of the register tree at
+which the memory's pins come nearest a lead of 60 ps on the column's mean
+register arrival (``MEMORY_CLOCK_LEAD``), about one level of the tree, and
+leaves out the three nets nearest the root (``MEMORY_CLOCK_ROOT_LEVELS``).
+Release 1.2 searched only the branch of the memory's nearest leaf, and four
+memories hung on a third-level net whose driver stood 220 um away. The flow
+now takes any net of the tree that passes within 60 um of the feed
+(``MEMORY_CLOCK_TAP_REACH``), so that no feed hangs on a long stub. The taps
+load the tree and move the registers they are measured against, so the nets
+are chosen a second time once every memory hangs on the tree, and the
+column's mean is measured again before the ports are aligned to it. Three
+earlier versions show why. Measured against
 the arrivals from before the taps, with six BUFx12f feeds on one
 second-level net, the edges below that net slowed to 158 ps at SS and the
 column's skew at FF rose from 48 to 75 ps. With the RTL's slow gate, the 90 ps
@@ -1011,6 +1015,23 @@ down to leaf-level nets, 80 ps later than the others. In release 1.2 the
 memories' pins lie at 319.9 to 336.4 ps at SS, 55 ps ahead of the column's
 mean register arrival of 386.0 ps (run ``power_recovery``, layout r7, which is
 the release's).
+
+The clock trees' slew limit is 70 ps (``CLOCK_TREE_MAX_SLEW``), which
+``make gate-timing`` checks on the routed top. The tree builder aims 10 ps
+under it (``CLOCK_TREE_SLEW_MARGIN``), because the placement estimate runs
+up to 6 ps under the routed slew on the leaves. The builder also takes long
+wires between its upper levels as short, and the feeds come after it, so
+after the feeds the flow measures every net of cclk's tree with the placement
+estimate. A net of the smaller tree buffers over the aim gets a larger
+buffer. A net of the largest buffer, the clock mux or a gate over the limit
+shares its loads with a copy of its driver, or gets a buffer half way to a
+single far load. The limit and not the aim bounds these nets, because the
+estimate runs 10 to 40% over the routed slew on the long upper wires, and
+every buffer half way moves its branch against the rest. On release 1.2's
+placement the routed tree then has no net over 70 ps at SS or FF (worst
+64.8 ps at SS against 148.5 ps), with setup at SS and hold at FF within
+1.2 ps of the release's, but with the column's registers 11.7 ps further
+apart at SS and 447 more hold buffers (run ``clock_slews``).
 
 Test and power-up
 ~~~~~~~~~~~~~~~~~

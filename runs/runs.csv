@@ -64,3 +64,7 @@ release_1_2,2026-12-21 09:20,b0e39f1,ssr_port,signoff (whole run with --release)
 release_1_2,2026-12-21 09:53,b0e39f1,dalkey_ssr,signoff (whole run with --release),58.5,,7.9,,0,4824.3,"SIGNOFF PASS dalkey_ssr: 31 passed; top laid out anew, DEF 1c7e7936c4721a3f as layout r7 of run power_recovery; frozen 4 of 4 against release 1.1's die, rows, macros and pins; power 30.72 mW (goal at most 32.0) with each SRAM counted at 1.2 mW, 24.40 mW of Liberty power; IR drop 0.69%; mutants 29 of 30; record 16 of 16; DRC 171 of 855 windows"
 release_1_2,2026-12-21 09:58,b0e39f1,dalkey_ssr,own checks,13.9,,7.9,,,,"make signoff: every step passed (80 minutes); clock gate checks against ungated copies and their broken inputs; flat timing all modes and corners; clock duty 444.8 / 445.4 / 445.1 ps (open row); rate switch with SDF, steady 439.6 and 445.1 ps; scan shift 18 chains; four-state and power-up; hold buffers 1053 and 1764; power breakdown sums to 30.723 mW"
 release_1_2,2026-12-21 10:12,b0e39f1,dalkey_ssr,hand-off,,,,,,,"make handoff on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.01 ps); the top's LEF is byte for byte release 1.1's; the port's LEF and Liberty equal release 1.1's"
+clock_slews,2026-12-21 12:55,36ac5e3,dalkey_ssr,routed (builder limited to 100 um between cells; not kept),-9.6,-9.6,8.1,,,,"the flow of 36ac5e3 with -distance_between_buffers 100 added to the builder's options, never committed; gate-timing 0 tree nets over 70 ps, worst 54.3 ps at SS; column mean 424.8 ps at SS, 39 ps later than release 1.2; scan_out[9] from port 4 fails setup with eight hold buffers on its path"
+clock_slews,2026-12-21 13:02,36ac5e3,dalkey_ssr,routed (every tree net bounded by the 60 ps aim; not kept),29.0,0.0,9.2,,,,"the flow of 36ac5e3 with the repair bounding every net by the aim, never committed; gate-timing 0 tree nets over 70 ps, worst 62.6 ps at SS; column skew 84.7 ps at SS"
+clock_slews,2026-12-21 13:15,36ac5e3,dalkey_ssr,4_cts (clock tree and repair),36.1,0.0,7.5,,,,"placement estimates, 4 threads; the builder made 374 buffers for cclk at a 60 ps aim; 12 tree nets over 70 ps mended to none in four rounds (20 copies, 3 buffers half way); memory pins 329.5 to 345.6 ps against a column mean of 389.9 ps"
+clock_slews,2026-12-21 13:19,36ac5e3,dalkey_ssr,routed (flow's routed timing),58.1,0.0,6.8,,,,"make gate-timing passes at SS and FF: 0 of 476 tree nets over 70 ps, worst 64.8 ps at SS and 61.3 ps at FF (release 1.2: 10 and 2 nets, worst 148.5 ps); column 332.0 to 396.4 ps, mean 372.2, skew 64.4 at SS; memory pins 313.5 to 332.6 ps; 464 clock buffers, 2211 hold buffers"
