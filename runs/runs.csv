@@ -66,3 +66,7 @@ release_1_2,2026-12-21 09:58,b0e39f1,dalkey_ssr,own checks,13.9,,7.9,,,,"make si
 release_1_2,2026-12-21 10:12,b0e39f1,dalkey_ssr,hand-off,,,,,,,"make handoff on the release build: 50 files; 9 derated models within 1 ps of flat timing (worst -0.01 ps); the top's LEF is byte for byte release 1.1's; the port's LEF and Liberty equal release 1.1's"
 power_window_release_1_2,2026-12-21 12:30,b0e39f1,ssr_port,power and ir (window 5400 to 6100 ns),,,,,,,"release 1.2's port on the sustained workload: 6.797 mW (whole run 1.727); drop 0.331% VDD and 0.342% VSS over the 0.25% share, worst 2.40 mV at clkbuf_0__07400_"
 power_window_release_1_2,2026-12-21 12:45,b0e39f1,dalkey_ssr,power and ir (window 5400 to 6100 ns),,,,,,,"release 1.2's top on the sustained workload: 40.23 mW without the ports, 94.60 mW with them at 6.7967 mW each (whole run 30.72); each SRAM 2.74 mW of Liberty power; drop 0.946% VDD and 1.027% VSS with the ports' current"
+clock_slews,2026-12-21 12:55,36ac5e3,dalkey_ssr,routed (builder limited to 100 um between cells; not kept),-9.6,-9.6,8.1,,,,"the flow of 36ac5e3 with -distance_between_buffers 100 added to the builder's options, never committed; gate-timing 0 tree nets over 70 ps, worst 54.3 ps at SS; column mean 424.8 ps at SS, 39 ps later than release 1.2; scan_out[9] from port 4 fails setup with eight hold buffers on its path"
+clock_slews,2026-12-21 13:02,36ac5e3,dalkey_ssr,routed (every tree net bounded by the 60 ps aim; not kept),29.0,0.0,9.2,,,,"the flow of 36ac5e3 with the repair bounding every net by the aim, never committed; gate-timing 0 tree nets over 70 ps, worst 62.6 ps at SS; column skew 84.7 ps at SS"
+clock_slews,2026-12-21 13:15,36ac5e3,dalkey_ssr,4_cts (clock tree and repair),36.1,0.0,7.5,,,,"placement estimates, 4 threads; the builder made 374 buffers for cclk at a 60 ps aim; 12 tree nets over 70 ps mended to none in four rounds (20 copies, 3 buffers half way); memory pins 329.5 to 345.6 ps against a column mean of 389.9 ps"
+clock_slews,2026-12-21 13:19,36ac5e3,dalkey_ssr,routed (flow's routed timing),58.1,0.0,6.8,,,,"make gate-timing passes at SS and FF: 0 of 476 tree nets over 70 ps, worst 64.8 ps at SS and 61.3 ps at FF (release 1.2: 10 and 2 nets, worst 148.5 ps); column 332.0 to 396.4 ps, mean 372.2, skew 64.4 at SS; memory pins 313.5 to 332.6 ps; 464 clock buffers, 2211 hold buffers"
