@@ -296,3 +296,23 @@ hold-buffers:
 	    $(PNR_RUN) scripts/hold_buffers.tcl 2>&1 | sed -n '/^Hold buffers/,$$p' || exit 1; \
 	done | tee $(CHECKS)/hold_buffers.txt
 	grep -q "^Hold buffers of .*dalkey_ssr" $(CHECKS)/hold_buffers.txt
+
+# The port's rows against the frame of release 1.1's routed port. The sign-off's [frozen] table of the
+# port keeps its pins, pin order and outline (die and core); this keeps every row: name, site, origin,
+# orientation, count and step.
+PORT_ROWS_FRAME ?= signoff/frozen/ssr_port_release_1_1.def
+PORT_ROWS_DEF ?= $(ECO_PORT_FINAL)/ssr_port.def
+PORT_ROWS := $(CHECKS)/port_rows
+
+.PHONY: check-port-rows check-port-rows-fails
+check-port-rows:
+	mkdir -p $(PORT_ROWS)
+	$(PYTHON) scripts/compare_rows.py $(PORT_ROWS_FRAME) $(PORT_ROWS_DEF) > $(PORT_ROWS)/rows.txt; \
+	  status=$$?; cat $(PORT_ROWS)/rows.txt; exit $$status
+
+# A frame with one row a site shorter must fail it
+check-port-rows-fails:
+	mkdir -p $(PORT_ROWS)/broken
+	sed -f tests/cases/frame_row_short.sed $(PORT_ROWS_FRAME) > $(PORT_ROWS)/broken/frame.def
+	$(call expect_failure,$(PYTHON) scripts/compare_rows.py $(PORT_ROWS)/broken/frame.def $(PORT_ROWS_DEF) \
+	  > $(PORT_ROWS)/broken/rows.txt 2>&1,FAIL row ROW_100,$(PORT_ROWS)/broken/rows.txt)
