@@ -38,12 +38,19 @@ export PIN_SOUTH_CENTRE = lclk_full lclk_half
 export PIN_EAST = reg_* rst_* test_mode scan_* tclk cclk stub_*
 export PIN_CENTRE_TOLERANCE = 1.5
 
-# Supply grid: M5 straps, which are the supply pins
+# Supply grid: M5 straps, which are the supply pins, and M3 straps between them
 export PDN_TCL = $(FLOW_SCRIPTS)/port_pdn.tcl
 export GRID_STRAP_WIDTH = 0.12
 export GRID_STRAP_SPACING = 0.072
 export GRID_STRAP_PITCH = 5.4
 export GRID_STRAP_OFFSET = 0.3
+# Two M3 pairs between two M5 pairs, 1.8 um apart, each a VDD and a VSS strap 0.09 um wide on M3 tracks,
+# and one more pair near the core's east edge, which lies 3.1 um beyond the last M5 pair. A third pair
+# between the M5 pairs leaves the scan flops too few legal sites.
+export GRID_M3_WIDTH = 0.09
+export GRID_M3_SPACING = 0.018
+export GRID_M3_OFFSETS = 2.133 3.933
+export GRID_M3_EAST_OFFSET = 51.813
 
 # Rate mux at the word clock pins
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/clock_mux_place.tcl
