@@ -434,9 +434,11 @@ sign-off. The status column is updated as those runs land.
      - The plan said the grid is changed below the M5 straps, but no change had
        landed, and the first routed port drops 0.297% on VDD and 0.272% on VSS
        on the window.
-     - See the grid change of the plan's section "Power grid and IR drop".
+     - M3 straps between the M5 pairs tie the rows' rails together (plan,
+       section "Power grid and IR drop"): 0.137% on VDD and 0.126% on VSS
+       (run ``power_window_release_1_3``).
      - the sign-off's ``ir``
-     - open
+     - fixed, commit 342f5fd
    * - 40
      - low
      - The plan said both trees lose buffers and the lane tree gets 36 gates.

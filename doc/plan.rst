@@ -915,6 +915,29 @@ cuts, because its M6 and M7 patches may be no taller than 0.64 um, which also
 keeps it clear of the enclosure rules at its ends. The measured drops are in
 the table below.
 
+Release 1.3 adds M3 straps to the port's grid. On the sustained workload the
+port's drop was over its share: 0.342% in release 1.2 and 0.297% on VDD and
+0.272% on VSS on the first routed port of release 1.3, whose M1 and M2 rails
+were fed from the M5 straps' via stacks alone (record
+``power_window_release_1_2``, section "Power and drop on the sustained
+workload (release 1.3)"). A row's current then runs along its 18 nm rails for
+up to 2.7 um to the nearest stack, and a BUFx12f clock buffer draws several
+times a flip-flop's current from one spot of one row, so the peaks stood at
+the clock buffers. Two VDD and VSS pairs of M3 straps, 0.09 um wide with
+0.018 um between the two straps of a pair, now run the core's full height in
+each gap between M5 pairs, 2.133 and 3.933 um into each 5.4 um pitch of the
+core (the M5 pairs start at 0.3 um), and one more pair stands at 51.813 um,
+near the core's east edge, which lies 3.1 um beyond the last M5 pair: 20
+pairs in all. They are joined to the M2 rails wherever they cross them, so a
+buffer's current spreads over the rows above and below before it runs along
+the rails. They are not joined to M5 directly: the via stacks under the M5
+straps are unchanged, since an M3 strap under an M5 strap would block them.
+A third pair in a gap left the scan flops too few legal sites. The M5
+straps, and with them the supply pins, the LEF and the chip's view of the
+port, stay as release 1.1 built them. The port's drop on the window fell to
+0.137% on VDD and 0.126% on VSS (0.96 mV at a lane tree buffer), against
+0.25% (run ``power_window_release_1_3``).
+
 Power recovery (release 1.2)
 ----------------------------
 
@@ -1345,8 +1368,9 @@ with peaks of 2.2 to 2.3 mV at the BUFx12f clock buffers (the asynchronous
 FIFO's output gate at the east edge, beyond the last strap, and lane tree
 leaves between straps). Lower power scales the drop down, but the peaks stay
 over the port's 1.75 mV. The port's M5 straps are its supply pins, which the
-chip's floorplan takes, so they stay. The grid is changed below them
-(section "Power grid and IR drop").
+chip's floorplan takes, so they stay. The grid is changed below them: M3
+straps between the M5 pairs tie the rows' rails together (section "Power grid
+and IR drop"), and the drop fell to 0.137% on VDD and 0.126% on VSS.
 
 Prediction
 ~~~~~~~~~~
