@@ -63,6 +63,9 @@ module aligner_bad_frames_miter (
     assert (u_golden.stubs_left == u_changed.stubs_left);
     assert (u_golden.stub_wait == u_changed.stub_wait);
     assert (u_golden.u_gate_stub.u_cell.enable_latched == u_changed.u_gate_stub.u_cell.enable_latched);
+    assert (u_golden.frame_moved == u_changed.frame_moved);
+    assert (u_golden.u_gate_frame.u_cell.enable_latched == u_changed.u_gate_frame.u_cell.enable_latched);
+    assert (u_golden.u_gate_next.u_cell.enable_latched == u_changed.u_gate_next.u_cell.enable_latched);
 `ifdef HOLD_FEEDBACK
     assert (!u_golden.locked || u_changed.bad_frames == (u_golden.bad_frames ^ {u_golden.phase[0], 1'b0}));
 `else
