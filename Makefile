@@ -383,3 +383,6 @@ include scripts/power_window.mk
 
 # Drop counts of the port RTL against its lane counters
 include scripts/drop_count.mk
+
+# One-cycle lane reset at the port pins in test mode
+include scripts/lane_clear.mk
