@@ -53,6 +53,11 @@ step power-window-broken-input make --no-print-directory check-power-window-fail
 step drop-count make --no-print-directory check-drop-count THREADS="$threads"
 step drop-count-broken-input make --no-print-directory check-drop-count-fails THREADS="$threads"
 
+# A one-cycle lane reset at the port's pins in test mode, and with the formatter's clear kept off
+# valid_product (the port draw's survivor 16)
+step lane-clear make --no-print-directory check-lane-clear THREADS="$threads"
+step lane-clear-broken-input make --no-print-directory check-lane-clear-fails THREADS="$threads"
+
 # Port flow through placement with its checks, the floorplan check, and the
 # netlist of that flow against the RTL
 step port-flow make --no-print-directory ci-port-flow THREADS="$threads"
