@@ -1,18 +1,18 @@
 name,figure,value
 dalkey_ssr,bench_sector_stubs_per_crossing,48
-dalkey_ssr,cell_area_um2,4807.14
+dalkey_ssr,cell_area_um2,4874.06
 dalkey_ssr,core_area_um2,79432.4
 dalkey_ssr,die_area_um2,80196.2
 dalkey_ssr,excepted_endpoints,498
 dalkey_ssr,exceptions,14
-dalkey_ssr,hold_slack_ns,0.003571
+dalkey_ssr,hold_slack_ns,0.006966
 dalkey_ssr,max_delays_ns,1.341
 dalkey_ssr,period_ns,0.891
-dalkey_ssr,power_mw,30.7227
-dalkey_ssr,setup_slack_ns,0.067197
-dalkey_ssr,synth_cells,21004
-dalkey_ssr,timed_endpoints,49866
-dalkey_ssr,wire_length_um,332438
+dalkey_ssr,power_mw,86.3517
+dalkey_ssr,setup_slack_ns,0.058875
+dalkey_ssr,synth_cells,21327
+dalkey_ssr,timed_endpoints,49994
+dalkey_ssr,wire_length_um,328235
 dalkey_ssr_eco,bench_sector_stubs_per_crossing,48
 dalkey_ssr_eco,cell_area_um2,4807.14
 dalkey_ssr_eco,core_area_um2,79432.4
