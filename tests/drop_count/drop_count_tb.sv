@@ -23,7 +23,13 @@ module drop_count_tb;
   real  full_period = 0.891 * 0.997;
   real  half_period = 1.782 * 0.997;
 
-  always #0.4455 cclk = ~cclk;
+  bit   cclk_stopped = 0;
+
+  always #0.4455 begin
+    if (!cclk_stopped || cclk) begin
+      cclk = ~cclk;
+    end
+  end
 
   initial begin
     #0.13;
@@ -466,6 +472,7 @@ module drop_count_tb;
     rst_lane_n = 1;
     repeat (8) @(posedge cclk);
     history_on = 1;
+    capture_watch = 1;
     for (int l = 0; l < LANES; l++) begin
       history[l].push_back('{cycle, $realtime, lane_counts[l], 1'b0});
     end
@@ -648,6 +655,63 @@ module drop_count_tb;
     end
   end
 
+  // Capture gate. A capture edge is allowed under the core reset or scan_en (as the gate latched them in
+  // the low phase before the edge), or within capture_limit cclk edges of the fourth lane edge after the
+  // lane's last change. A lane reset edge counts as a change even where the count was already 0. The lane
+  // state is sampled on falling lane edges, where it is settled.
+  int  capture_limit = 3;
+  bit  capture_watch = 0;
+  int  capture_worst = 0;
+  int  capture_checked = 0;
+  bit  core_reset_latched;
+  bit  scan_latched;
+
+  always @(negedge cclk) begin
+    core_reset_latched = dut.core_reset !== 1'b0;
+    scan_latched = scan_en !== 1'b0;
+  end
+
+  for (genvar l = 0; l < LANES; l++) begin : g_capture_watch
+    logic [15:0] count_seen;
+    bit          reset_seen;
+    int          lane_edges = 0;
+    int          cclk_edges = 0;
+
+    always @(negedge dut.lclk) begin
+      if (reset_seen || lane_counts[l] !== count_seen) begin
+        lane_edges = 0;
+      end else if (lane_edges < 4) begin
+        lane_edges++;
+      end
+      if (lane_edges < 4) begin
+        cclk_edges = 0;
+      end
+      count_seen = lane_counts[l];
+      reset_seen = dut.lane_reset !== 1'b0;
+    end
+
+    always @(posedge cclk) begin
+      if (lane_edges >= 4 && cclk_edges < 1000) begin
+        cclk_edges++;
+      end
+    end
+
+    always @(posedge dut.u_regs.g_sync_drop[l].capture_clock) begin
+      if (capture_watch && !core_reset_latched && !scan_latched) begin
+        capture_checked++;
+        if (lane_edges >= 4) begin
+          if (cclk_edges > capture_worst) begin
+            capture_worst = cclk_edges;
+          end
+          if (cclk_edges > capture_limit) begin
+            fail($sformatf("lane %0d: capture edge %0d cclk edges after its change flag's fourth lane edge (limit %0d)",
+                           l, cclk_edges, capture_limit));
+          end
+        end
+      end
+    end
+  end
+
   task automatic stopped_clock(string label, int lane);
     logic [15:0] held;
     int          edges;
@@ -728,12 +792,137 @@ module drop_count_tb;
     end
   endtask
 
+  // Stretches without drops in the lanes of quiet_mask: their capture gates must give no edge, while the
+  // other lanes carry the load of set_lanes
+  task automatic set_lanes(logic [8:0] mask, int stubs);
+    for (int l = 0; l < LANES; l++) begin
+      load_low[l] = mask[l] ? stubs : 0;
+      load_high[l] = mask[l] ? stubs : 0;
+      load_every[l] = 1;
+    end
+  endtask
+
+  task automatic drain();
+    set_load(0, 0, 1);
+    repeat (6 * 28 * (half ? 2 : 1) + 200) @(posedge cclk);
+  endtask
+
+  task automatic quiet_stretch(string label, longint cycles, logic [8:0] quiet_mask);
+    int          edges [LANES];
+    logic [15:0] counts [LANES];
+    string       line;
+    for (int l = 0; l < LANES; l++) begin
+      edges[l] = capture_edges[l];
+      counts[l] = lane_count_now(l);
+    end
+    read_for(cycles);
+    line = "";
+    for (int l = 0; l < LANES; l++) begin
+      edges[l] = capture_edges[l] - edges[l];
+      line = {line, $sformatf(" %0d", edges[l])};
+      if (quiet_mask[l] && lane_count_now(l) !== counts[l]) begin
+        fail($sformatf("%s: lane %0d dropped stubs", label, l));
+      end
+      if (quiet_mask[l] && edges[l] != 0) begin
+        fail($sformatf("%s: lane %0d's capture gate gave %0d edges in %0d cycles without a drop", label, l,
+                       edges[l], cycles));
+      end
+      if (!quiet_mask[l] && lane_count_now(l) === counts[l]) begin
+        fail($sformatf("%s: lane %0d dropped nothing under load", label, l));
+      end
+    end
+    $display("%s: capture edges in %0d cycles, lanes 0 to 8:%s", label, cycles, line);
+  endtask
+
+  task automatic case_quiet();
+    logic [31:0] status;
+    configure();
+    quiet_stretch("full rate, no load", 1000, 9'h1FF);
+    set_lanes(9'h01F, 8);
+    quiet_stretch("full rate, lanes 0 to 4 loaded", 3000, 9'h1E0);
+    drain();
+    quiet_stretch("full rate, drained", 1000, 9'h1FF);
+
+    write_register(ADDR_CONTROL, 32'h1);
+    do begin
+      read_register(ADDR_STATUS, status);
+    end while (status[29] !== 1'b1);
+    half = 1;
+    wait_locked();
+    drain();
+    quiet_stretch("half rate, no load", 1000, 9'h1FF);
+    set_lanes(9'h0FF, 3);
+    quiet_stretch("half rate, lanes 0 to 7 loaded", 3000, 9'h100);
+    drain();
+    quiet_stretch("half rate, drained", 1000, 9'h1FF);
+  endtask
+
+  // cclk stops, a lane reset clears every count and its change flag ends, and a core reset then runs
+  // with cclk. Only the core reset's own capture can bring the copies to 0.
+  task automatic case_late_cclk();
+    logic [15:0] earlier [LANES];
+    logic [15:0] value;
+    int          tries;
+    configure();
+    set_load(8, 8, 1);
+    tries = 0;
+    do begin
+      read_for(1000);
+      tries++;
+    end while (tries < 20 && (lane_count_now(0) == 0 || lane_count_now(1) == 0 || lane_count_now(2) == 0
+                              || lane_count_now(3) == 0 || lane_count_now(4) == 0 || lane_count_now(5) == 0
+                              || lane_count_now(6) == 0 || lane_count_now(7) == 0 || lane_count_now(8) == 0));
+    drain();
+    for (int l = 0; l < LANES; l++) begin
+      read_drop(l, earlier[l]);
+      if (earlier[l] === 16'h0) begin
+        fail($sformatf("late cclk: lane %0d dropped nothing before cclk stopped", l));
+      end
+    end
+
+    @(negedge cclk);
+    cclk_stopped = 1;
+    #5.0;
+    rst_lane_n = 0;
+    #13.0;
+    rst_lane_n = 1;
+    #40.0;
+    for (int l = 0; l < LANES; l++) begin
+      if (lane_count_now(l) !== 16'h0) begin
+        fail($sformatf("late cclk: the lane reset left lane %0d at %h", l, lane_count_now(l)));
+      end
+    end
+
+    rst_core_n = 0;
+    core_in_reset = 1;
+    #1.0;
+    cclk_stopped = 0;
+    #13.0;
+    rst_core_n = 1;
+    wait (dut.core_reset === 1'b0);
+    core_in_reset = 0;
+    @(posedge cclk);
+    for (int l = 0; l < LANES; l++) begin
+      read_drop(l, value);
+      $display("late cclk: DROP_COUNT %0d reads %h after the core reset (%h before the lane reset)", l, value,
+               earlier[l]);
+      if (value !== lane_count_now(l)) begin
+        fail($sformatf("late cclk: DROP_COUNT %0d reads %h after the core reset, the lane holds %h", l, value,
+                       lane_count_now(l)));
+      end
+    end
+    configure();
+    set_load(8, 8, 1);
+    read_for(2000);
+  endtask
+
   initial begin
     if (!$value$plusargs("case=%s", case_name)) begin
       $fatal(1, "no +case");
     end
     void'($value$plusargs("age_limit=%d", age_limit));
     void'($value$plusargs("release=%s", release_order));
+    void'($value$plusargs("capture_limit=%d", capture_limit));
     power_up();
     check_enables_known("power-up");
     for (int l = 0; l < LANES; l++) begin
@@ -750,6 +939,8 @@ module drop_count_tb;
       "rate":    case_rate();
       "stop":    case_stop();
       "scan":    case_scan();
+      "quiet":   case_quiet();
+      "late_cclk": case_late_cclk();
       "power_up": ;
       default:   $fatal(1, "no case %s", case_name);
     endcase
@@ -766,6 +957,8 @@ module drop_count_tb;
              same_cycle_old, same_cycle_new, same_cycle_open);
     $display("  change in the cycle before: %0d old, %0d new answers (%0d with the gate open)",
              before_old, before_new, before_open);
+    $display("capture gate: %0d edges outside reset and scan, latest %0d cclk edges after a flag's fourth lane edge (limit %0d)",
+             capture_checked, capture_worst, capture_limit);
     if (errors == 0) begin
       $display("DROP COUNT PASS %s", case_name);
     end else begin
