@@ -53,6 +53,11 @@ step power-window-broken-input make --no-print-directory check-power-window-fail
 step drop-count make --no-print-directory check-drop-count THREADS="$threads"
 step drop-count-broken-input make --no-print-directory check-drop-count-fails THREADS="$threads"
 
+# The capture gates of the drop counts' copies, with the synchronized flag forced high and with the enable
+# lacking its core reset term
+step capture-gate make --no-print-directory check-capture-gate THREADS="$threads"
+step capture-gate-broken-input make --no-print-directory check-capture-gate-fails THREADS="$threads"
+
 # A one-cycle lane reset at the port's pins in test mode, and with the formatter's clear kept off
 # valid_product (the port draw's survivor 16)
 step lane-clear make --no-print-directory check-lane-clear THREADS="$threads"
