@@ -1400,7 +1400,9 @@ Prediction
 
 The sign-off configurations set their goals on ``power_mw`` at these
 figures with an allowance of 5%: 5.9 mW for the port and 89.0 mW for the
-design.
+design. The release's layouts measured 5.71 mW a port and 86.35 mW in all,
+with 0.137% of drop in the port and 1.30% at the top (run
+``power_window_release_1_3``).
 
 Estimates and measured figures
 ------------------------------
@@ -1457,14 +1459,18 @@ Estimates and measured figures
      - ``scan_shift``
    * - power of a port and of the top
      - from the workload run
-     - 1.73 mW a port; 72.4 mW in all, of which 49.4 mW in the SRAMs. Release
-       1.2: 24.4 mW of Liberty power, 3.3 mW of it in the SRAMs, and 30.7 mW
-       as the sign-off counts it, with each SRAM at 1.2 mW
-     - ``closure_signoff``, ``release_1_2``
+     - Release 1.3, on the window of the full-load phase: 5.71 mW a port and
+       86.35 mW in all, of which 21.9 mW in the SRAMs (release 1.2 on the same
+       window: 6.80 and 94.60 mW). Releases 1.0 to 1.2 counted the whole run,
+       with the word clocks stopped for most of it: 1.73 mW a port; 72.4 mW
+       in all in release 1.1 and 30.7 mW in release 1.2
+     - ``power_window_release_1_3``, ``power_window_release_1_2``,
+       ``closure_signoff``, ``release_1_2``
    * - static IR drop, top and port
      - within 2.75% and 0.25%
-     - 1.56% at the top, 0.17% in a port
-     - ``closure_signoff``
+     - release 1.3 on the window: 1.30% at the top, 0.137% in a port (release
+       1.2 on the window: 1.03% and 0.342%; on the whole run 0.69% and 0.17%)
+     - ``power_window_release_1_3``, ``power_window_release_1_2``
    * - stubs a crossing on each sector stream
      - 48
      - 48 on each stream, bench run ``workload``
