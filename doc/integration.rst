@@ -461,11 +461,32 @@ that each lies on an M9 strap of its rail in the routed layout.
 
 The column's grid is designed for each SRAM at the power that its Liberty
 gave on the bench's workload with its clocks running in every cycle, 6.17 mW
-(run ``top_signoff``). Since release 1.2 the SRAMs' clocks are gated and an
-SRAM's Liberty power on the workload is 0.41 mW, so the top's sign-off adds
-0.79 mW to each and judges the drop at the specification's 1.2 mW an SRAM.
-The derivation is in *DALKEY-SSR design plan*, sections "Power grid and IR
-drop" and "Power recovery (release 1.2)".
+(run ``top_signoff``). Each port has M1 and M2 rails, M5 straps that are its
+supply pins, and since release 1.3 M3 straps between the M5 straps that tie
+the rails of neighbouring rows together. The M3 straps lie inside the port
+and change neither its pins nor its LEF.
+
+Power and drop are given on the sustained load: the full-load phase of the
+bench's workload, where cclk and every word clock run at their rates and each
+lane carries three stubs a crossing (5,400 to 6,100 ns of the run). There a
+port draws 5.71 mW and the whole block 86.35 mW at TT, of which 21.9 mW in the
+eight SRAMs (2.74 mW each by their typical-only Liberty, which puts no energy
+on the address and data pins). The drop is 0.137% inside a port and 1.30% from
+the bumps to the top's cells, 1.44% in all against the specification's 3%
+(run ``release_1_3``, record ``power_window_release_1_3``). The block's power
+follows its load: the SRAMs' clocks run only in cycles that write or read,
+and a port's lanes draw less when they carry fewer stubs.
+
+The figures of releases 1.0 to 1.2 were counted over the whole workload run,
+whose bring-up and register configuration, most of its 9,621 ns, run with the
+word clocks stopped. They gave the lane domains about a sixth of their rate:
+30.7 mW in all and 1.73 mW a port for release 1.2, with drops of 0.69% and
+0.17%. On the window the same layouts draw 94.6 mW in all and 6.80 mW a port,
+with drops of 1.03% at the top and 0.342% in a port, over the port's 0.25%
+share (record ``power_window_release_1_2``). A chip that planned its supply on
+the figures of releases 1.0 to 1.2 should take these instead. The derivation
+is in *DALKEY-SSR design plan*, sections "Power grid and IR drop" and "Power
+and drop on the sustained workload (release 1.3)".
 
 Scan
 ----
@@ -629,31 +650,37 @@ cover.
 Open items
 ----------
 
-Release 1.2 (commit b0e39f1) is signed off at both levels by one ``make
+Release 1.3 (commit f3eed4b) is signed off at both levels by one ``make
 signoff`` with the release bars, and the hand-off views come from that run
-(run ``release_1_2``). Its port is release 1.1's, with the same LEF and
-Liberty views and its GDS written again from the same database, and its top is laid out anew on release 1.1's floorplan: the same
+(run ``release_1_3``). Its port is built anew from changed RTL on release
+1.0's floorplan, with release 1.1's outline, rows, pins, pin order and supply
+pins, and its LEF equals release 1.2's byte for byte. Its Liberty views and
+GDS are new. The top is laid out anew on release 1.1's floorplan: the same
 die, rows, macro places, pins, pin order and supply wiring, so the chip's
-floorplan takes it unchanged (record ``power_recovery``). The top's timing
-models change with its new layout. The block draws 24.4 mW of Liberty power
-on the bench's workload at TT, 30.7 mW with each SRAM counted at the
-specification's 1.2 mW, against 72.4 mW in release 1.1. Releases 1.0 and 1.1
-(commits 08c9d53 and 2c01fd0) stay signed off. What stays open is listed in
-``signoff/pending`` and in the README, section "Open items". For the chip
-these matter:
+floorplan takes it unchanged. Both levels' timing models change with their
+new layouts. Releases 1.0 to 1.2 (commits 08c9d53, 2c01fd0 and b0e39f1) stay
+signed off. What stays open is listed in ``signoff/pending`` and in the
+README, section "Open items". For the chip these matter:
 
+* The power and drop figures of releases 1.0 to 1.2 were counted over the
+  whole workload run with the word clocks stopped for most of it, and are
+  about a third of what the block draws under its stated load (section
+  "Power grid and bumps").
 * The full-rate word clock's shortest phase at each port's rate mux is
-  444.8 ps at SS, 445.4 ps at TT and 445.1 ps at FF, within 0.7 ps of half a
-  period (445.5 ps), in either state of tclk. In release 1.0 it was 426.2 ps
-  at SS. The lane flops ask at most 97.1 ps of pulse width, so their own
-  checks hold with margin, but the specification's bound is not met exactly
-  on the routed design, and any duty-cycle error of the word clock at the
-  block's pin adds to these figures.
-* Flat timing, with the ports' netlists inside the top, gives +13.9 ps of
-  setup at SS and +7.9 ps of hold at FF. The top's sign-off times the ports by
-  their Liberty views, which carry no derate, and does not see paths inside a
-  port; only flat timing does.
+  444.6 ps at SS, 445.3 ps at TT and 445.1 ps at FF, within 0.9 ps of half a
+  period (445.5 ps), in either state of tclk (444.8, 445.4 and 445.1 ps in
+  releases 1.1 and 1.2). In release 1.0 it was 426.2 ps at SS. The lane flops
+  ask at most 92.2 ps of pulse width, so their own checks hold with margin,
+  but the specification's bound is not met exactly on the routed design, and
+  any duty-cycle error of the word clock at the block's pin adds to these
+  figures.
+* Flat timing, with the ports' netlists inside the top, gives +17.9 ps of
+  setup at SS and +1.2 ps of hold at FF in shift mode, on a path inside port
+  7 between its cclk and lane trees, which both carry tclk in shift mode. The
+  top's sign-off times the ports by their Liberty views, which carry no
+  derate, and does not see paths inside a port; only flat timing does.
 * The block's power at the chip depends on the traffic: the SRAMs' clocks run
-  only in cycles that write or read, which on the bench's workload is 6.3% and
-  3.1% of cycles, and at full load an SRAM's clocks draw up to 2.6 mW.
+  only in cycles that write or read (57.6% and 28.5% of cycles in the
+  full-load phase), and a lane's drop-count and frame registers are clocked
+  only when they change.
 * All three corners use one extraction, as the kit gives one set of RC rules.
