@@ -72,3 +72,5 @@ clock_slews,2026-12-21 13:15,36ac5e3,dalkey_ssr,4_cts (clock tree and repair),36
 clock_slews,2026-12-21 13:19,36ac5e3,dalkey_ssr,routed (flow's routed timing),58.1,0.0,6.8,,,,"make gate-timing passes at SS and FF: 0 of 476 tree nets over 70 ps, worst 64.8 ps at SS and 61.3 ps at FF (release 1.2: 10 and 2 nets, worst 148.5 ps); column 332.0 to 396.4 ps, mean 372.2, skew 64.4 at SS; memory pins 313.5 to 332.6 ps; 464 clock buffers, 2211 hold buffers"
 power_window_release_1_3,2026-12-21 14:49,342f5fd,ssr_port,signoff (full run with --record; window 5400 to 6100 ns),24.0,0.0,7.7,,0,4347.4,"release 1.3 port with M3 straps and the rate mux ECO: SIGNOFF PASS 28 checks; 5.706 mW on the window (release 1.2: 6.797); drop 0.137% VDD and 0.126% VSS (first port of the release without M3 straps 0.297% and 0.272%); mutants 28 of 30; LEF equal to release 1.2's"
 power_window_release_1_3,2026-12-21 15:15,342f5fd,dalkey_ssr,signoff (full run with --record; window 5400 to 6100 ns),58.9,0.0,7.0,,0,4874.1,"top on the release 1.3 port with the clock tree of 36ac5e3: SIGNOFF PASS 30 checks; 86.35 mW with the ports at 5.706 mW (release 1.2: 94.60), 40.70 mW without them; drop 1.294% VDD and 1.302% VSS; cclk into the ports 55.9 ps skew at SS; gate-timing 0 tree nets over 70 ps; flat hold +1.2 ps in shift at FF; shortest full-rate mux phase 444.6 / 445.3 / 445.1 ps"
+release_1_3,2026-12-21 16:24,f3eed4b,ssr_port,make signoff --release (fresh clone; layouts equal power_window_release_1_3),24.0,0.0,7.7,,0,4347.4,"SIGNOFF PASS ssr_port_eco 29 checks with record 16 of 16; 5.706 mW on the window, drop 0.137% / 0.126%; mutants 28 of 30; every own check passed; 58 minutes for the whole make signoff"
+release_1_3,2026-12-21 16:24,f3eed4b,dalkey_ssr,make signoff --release (fresh clone; layouts equal power_window_release_1_3),58.9,0.0,7.0,,0,4874.1,"SIGNOFF PASS dalkey_ssr 31 checks with record 16 of 16; 86.35 mW on the window, drop 1.294% / 1.302%; flat setup +17.9 ps, hold +1.2 ps (shift FF); shortest full-rate mux phase 444.6 / 445.3 / 445.1 ps; make handoff 9 models within 1 ps"
