@@ -247,7 +247,8 @@ sign-off. The status column is updated as those runs land.
        relaxed.
      - ``make clock-duty`` on release 1.1's levels, runs
        ``eco_rate_mux_duty`` and ``release_1_1``
-     - open, 444.8 ps at SS (row ``rate_switch_phase``, run ``release_1_1``)
+     - open, 444.8 ps at SS in releases 1.1 and 1.2 and 444.6 ps in release
+       1.3 (row ``rate_switch_phase``, runs ``release_1_1`` and ``release_1_3``)
    * - 22
      - high
      - Flat shift-mode hold at FF fails with the first cell choice: -2.5 ps
@@ -373,11 +374,12 @@ sign-off. The status column is updated as those runs land.
        the 70 ps limit, each feed hangs on a tree net within 60 um of it, and
        after the feeds every net of cclk's tree over its bound by the
        placement estimate is mended. The routed top has no net over 70 ps at
-       SS or FF (worst 64.8 ps).
-     - ``make gate-timing`` at SS and FF, run ``clock_slews``; the top's
-       sign-off not run on that layout
-     - fixed in the flow, commit 36ac5e3; release 1.2's layout keeps the
-       ten nets
+       SS or FF (worst 64.8 ps on release 1.2's placement, 68.0 ps in release
+       1.3).
+     - ``make gate-timing`` at SS and FF, part of ``make signoff`` since
+       release 1.3, runs ``clock_slews`` and ``release_1_3``
+     - fixed, commit 36ac5e3, signed off in release 1.3; release 1.2's
+       layout keeps the ten nets
    * - 33
      - low
      - The single answer gate's branch reached its 256 registers 14.8 ps after
