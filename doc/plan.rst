@@ -878,10 +878,15 @@ The specification counts each SRAM at 1.2 mW. In releases 1.0 and 1.1 the
 sign-off counted an SRAM at the power that its Liberty gives on the workload,
 6.17 mW (8.8 mA at 0.7 V), which was the stricter figure, and the grid is
 designed for it. In release 1.2 the SRAMs' clocks are gated and an SRAM's
-Liberty power on the workload is 0.41 mW, so the top's sign-off configuration
-adds 0.79 mW to each SRAM (``power.macro_mw``), and the drop is judged at the
-specification's 1.2 mW an SRAM (section "Power recovery (release 1.2)"). The eight SRAMs then draw 70 mA from the column, against the
-14 mA that the specification's figure gives. The logic of the top draws about
+Liberty power over the whole workload run is 0.41 mW, so the top's sign-off
+configuration added 0.79 mW to each SRAM (``power.macro_mw``) and judged the
+drop at the specification's 1.2 mW an SRAM (section "Power recovery (release
+1.2)"). From release 1.3 on, power is counted on the full-load window, where
+each SRAM draws 2.74 mW of Liberty power, above the specification's 1.2 mW,
+so the sign-off counts each SRAM at its Liberty power and adds nothing; the
+power breakdown checks that no SRAM falls under 1.2 mW. The eight SRAMs then
+draw about 31 mA from the column, and the grid's design figure of 70 mA
+still covers them. The logic of the top draws about
 13 mA and each port about 2.5 mA.
 
 Each port has its own grid of M1 rails and M5 straps, with its supply pins on
