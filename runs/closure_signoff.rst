@@ -41,7 +41,8 @@ applicable in a recording run).
      - ``ssr_port``
      - ``dalkey_ssr``
    * - setup at SS, full / half / shift (ps)
-     - +25.1 / +50.2 / +18.3
+     - +25.1 / +50.2 / +18.3 (half: the output ``stub_word[6]``, record
+       ``setup_paths``)
      - +67.2 / +107.2 / +228.7
    * - hold at FF, full / shift (ps)
      - +9.7 / +6.7

@@ -78,7 +78,7 @@ Before and after
      - 1.294%, 1.302% (at most 2.75%)
    * - setup at SS, port (full, half, shift)
      - +24.2, +50.2, +18.2 ps
-     - +24.0, +51.8, +30.6 ps
+     - +24.0, +46.9, +30.6 ps
    * - setup at SS, top (full, half, shift)
      - +58.5, +80.6, +166.8 ps
      - +58.9, +87.4, +222.3 ps
@@ -108,7 +108,11 @@ Before and after
      - 444.6, 445.3, 445.1 ps
 
 The setup and hold rows are the sign-off runs' figures, and flat timing is
-``make flat-timing`` on both levels' netlists and parasitics. Its hold of
+``make flat-timing`` on both levels' netlists and parasitics. The port's
+half-rate setup of release 1.3 was first given here as +51.8 ps, the worst
+register path; the sign-off's figure is +46.9 ps, at the output
+``reg_rdata[1]``, as corrected above. Release 1.2's +50.2 ps is the sign-off's
+figure, at the output ``stub_word[6]`` (record ``setup_paths``). Its hold of
 +1.2 ps in shift mode at FF is a path inside port 7, from a lane constant on
 the cclk tree (``u_regs/g_lane_const[1].z0_value[1]``) to the formatter on the
 lane tree, which in shift mode both carry tclk. The same class has +6.1 ps in

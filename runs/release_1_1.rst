@@ -73,7 +73,8 @@ Sign-off
 The port's run took 40 minutes on 6 threads beside the layout checks; the
 top's took 33 minutes on 12 threads once the port had passed. Setup at SS is
 +24.2 / +50.2 / +18.2 ps in the port (full, half, shift; release 1.0 +25.1 /
-+50.2 / +18.3) and +63.7 / +104.7 / +228.7 ps in the top (+67.2 / +107.2 /
++50.2 / +18.3; in both the half-rate figure is the output ``stub_word[6]``,
+record ``setup_paths``) and +63.7 / +104.7 / +228.7 ps in the top (+67.2 / +107.2 /
 +228.7). Hold is +3.0 ps in the port and +3.6 ps in the top, both in shift at
 FF (+6.7 and +3.6). IR drop is 0.17% and 1.56%, power 1.73 mW a port and
 72.41 mW in all, as in release 1.0. The port's mutant draw on the patched RTL

@@ -80,7 +80,8 @@ The port's run took 36 minutes on 6 threads beside the top's layout
 and the layout checks; the top's took 33 minutes on 12 threads once
 the port had passed. The port is release 1.1's, and its figures are release
 1.1's: setup at SS +24.2 / +50.2 / +18.2 ps (full, half, shift), hold +3.0 ps
-in shift at FF, IR drop 0.17%, 1.73 mW, mutant draw 27 of 30, and the
+in shift at FF (the half-rate setup at the output ``stub_word[6]``, the shift
+hold at the input ``scan_in[0]``, as record ``setup_paths`` lists them), IR drop 0.17%, 1.73 mW, mutant draw 27 of 30, and the
 ``[frozen]`` figures of the ECO (2 cells added, 7 resized, none moved, 14 nets
 routed again). The top gives setup at SS of +58.5 / +80.6 / +166.8 ps and hold
 of +7.9 ps at FF in every mode, an IR drop of 0.69% (4.9 mV) at 30.72 mW, with

@@ -65,8 +65,8 @@ Sign-off
 
 The port's run took 25 minutes on 6 threads beside the top's layout and the
 layout checks, and the top's 24 minutes on 12 threads once the port had
-passed. The port gives setup at SS of +24.0 / +51.8 / +30.6 ps (full, half,
-shift), hold of +7.7 ps at FF, 5.706 mW on the window (goal at most 5.9 mW),
+passed. The port gives setup at SS of +24.0 / +46.9 / +30.6 ps (full, half,
+shift; corrected, see the end), hold of +7.7 ps at FF, 5.706 mW on the window (goal at most 5.9 mW),
 a drop of 0.137% on VDD and 0.126% on VSS, a mutant draw of 28 of 30 with two
 more proved equivalent, and its ``[frozen]`` table passes against release
 1.1's frame (pins, pin order, outline). The top gives setup at SS of +58.9 /
@@ -170,3 +170,13 @@ Not run or not judged
 * The sign-off command hashes its inputs at the end of a run (row
   ``signoff_input_hashes``); the layouts' hashes above were taken by hand
   after the run.
+
+Corrections
+-----------
+
+* The port's setup at SS in half-rate mode was first given here as +51.8 ps,
+  the worst register path of the sign-off's ``timing/half/SS/setup.rpt``. The
+  run's own figure ``setup_slack_half_SS_ns`` is 0.046858 ns (+46.9 ps), at
+  the output ``reg_rdata[1]`` from ``u_regs/rdata_low[1]``; the text above now
+  gives it. The other setup and hold figures here equal the run's
+  ``report.json`` (record ``setup_paths``).

@@ -74,3 +74,5 @@ power_window_release_1_3,2026-12-21 14:49,342f5fd,ssr_port,signoff (full run wit
 power_window_release_1_3,2026-12-21 15:15,342f5fd,dalkey_ssr,signoff (full run with --record; window 5400 to 6100 ns),58.9,0.0,7.0,,0,4874.1,"top on the release 1.3 port with the clock tree of 36ac5e3: SIGNOFF PASS 30 checks; 86.35 mW with the ports at 5.706 mW (release 1.2: 94.60), 40.70 mW without them; drop 1.294% VDD and 1.302% VSS; cclk into the ports 55.9 ps skew at SS; gate-timing 0 tree nets over 70 ps; flat hold +1.2 ps in shift at FF; shortest full-rate mux phase 444.6 / 445.3 / 445.1 ps"
 release_1_3,2026-12-21 16:24,f3eed4b,ssr_port,make signoff --release (fresh clone; layouts equal power_window_release_1_3),24.0,0.0,7.7,,0,4347.4,"SIGNOFF PASS ssr_port_eco 29 checks with record 16 of 16; 5.706 mW on the window, drop 0.137% / 0.126%; mutants 28 of 30; every own check passed; 58 minutes for the whole make signoff"
 release_1_3,2026-12-21 16:24,f3eed4b,dalkey_ssr,make signoff --release (fresh clone; layouts equal power_window_release_1_3),58.9,0.0,7.0,,0,4874.1,"SIGNOFF PASS dalkey_ssr 31 checks with record 16 of 16; 86.35 mW on the window, drop 1.294% / 1.302%; flat setup +17.9 ps, hold +1.2 ps (shift FF); shortest full-rate mux phase 444.6 / 445.3 / 445.1 ps; make handoff 9 models within 1 ps"
+setup_paths,2026-12-21 18:11,b0e39f1,ssr_port_eco,signoff --only slack on release 1.1/1.2's ECO port (DEF ac0f7ad3; own output folder),18.2,,3.0,,,,"slack 51 of 51 items passed; setup SS full/half/shift +24.2 / +50.2 / +18.2 ps: half at the output stub_word[6] (worst register path +54.9), shift at the input scan_en; hold FF shift +3.0 at the input scan_in[0]; equal to the recorded figures"
+setup_paths,2026-12-21 18:11,08c9d53,ssr_port,signoff --only slack on release 1.0's port (DEF 620235da; own output folder),18.3,,6.7,,,,"slack 51 of 51 items passed; setup SS full/half/shift +25.1 / +50.2 / +18.3 ps: half at the output stub_word[6] (worst register path +54.9), shift at the input scan_en; hold FF shift +6.7 at the input scan_in[0]; equal to the recorded figures"
