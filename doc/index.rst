@@ -12,4 +12,5 @@ column that holds the top level.
    interface
    budgets
    integration
+   signoff
    design_review

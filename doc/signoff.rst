@@ -1,0 +1,486 @@
+DALKEY-SSR sign-off and own checks
+==================================
+
+This document describes how DALKEY-SSR is signed off: what ``make signoff``
+builds and runs, the sign-off command's configurations, each own check that
+``make signoff`` and CI run beside the sign-off command, how those checks run
+on levels made elsewhere, how the earlier releases build, and what the checks
+leave out. The README gives the status, the targets with their figures and the
+open items. The design is described in *DALKEY-SSR design plan*, the pins and
+registers in *DALKEY-SSR interface*, and what the chip receives in
+*DALKEY-SSR integration*.
+
+Sign-off
+--------
+
+The sign-off command ``signoff`` is the project's sign-off, and only
+``SIGNOFF PASS`` counts as signed off. It reads one configuration a level:
+``signoff/ssr_port_eco.toml`` for the port with the rate mux ECO and
+``signoff/dalkey_ssr.toml`` for the top. Each includes the specification's
+locked limits (``signoff/ssr_port.limits.toml`` and
+``signoff/dalkey_ssr.limits.toml``) and the project's own settings
+(``signoff/ssr_port_checks.toml`` and ``signoff/dalkey_ssr_checks.toml``); the
+top's also includes its bump feed points (``signoff/dalkey_ssr_bumps.toml``).
+``signoff/ssr_port.toml`` is the configuration of the port without the ECO,
+which CI's early checks use. The design descriptions that the command reads
+are in ``designs/``. The items that are open, with their reasons, are listed
+in ``signoff/pending``.
+
+``make signoff`` builds the release from a clean checkout and judges it. It
+builds the port to GDS, applies the rate mux ECO (``eco/``: the RTL patch, the
+ECO script and its cell table) to a copy of it, lays out the top anew on the
+changed port, runs the sign-off command on the ECO's port and then on the top,
+and then runs the own checks on those levels and on the patched RTL. The top
+is always built on exactly the port views and GDS that the port's run judged,
+and the top's ``levels`` check reads the port's verdict. The steps are
+(``scripts/signoff.mk``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Waits for
+     - Runs
+   * - ``eco-rtl``
+     - nothing
+     - the patched RTL (``make eco-rtl``, with GNU patch), which both
+       configurations read
+   * - ``rtl-checks``
+     - ``eco-rtl``
+     - the own checks of the RTL (below)
+   * - ``port-layout``, ``eco-port``
+     - nothing, then the port's layout
+     - the routed port and its views, then the ECO on it
+   * - ``port-signoff``
+     - ``eco-port`` and ``eco-rtl``
+     - ``signoff run signoff/ssr_port_eco.toml``
+   * - ``top-layout``
+     - ``eco-port``
+     - the top's views of the port, placement, DEF and routed top
+   * - ``top-signoff``
+     - ``port-signoff`` and ``top-layout``
+     - ``signoff run signoff/dalkey_ssr.toml``
+   * - ``layout-checks``
+     - ``top-layout``
+     - the own checks of the layouts (below)
+   * - ``judged-checks``
+     - ``top-signoff``
+     - the own checks that read the sign-off runs' parasitics and activity
+
+Steps that don't depend on each other run side by side, and each logs to
+``build/signoff_steps``. Every step runs even when another fails, and the
+target fails at the end if any did; a sign-off run passes only on ``SIGNOFF
+PASS``. The layouts keep 8 threads, so that they come out the same from run to
+run. ``SIGNOFF_FLAGS`` goes to both sign-off runs: ``--record`` writes their
+figures to ``runs/signoff.csv``, which the ``record`` check of a later run
+compares, and ``--release`` applies the release bars, under which an open item
+fails. A release is signed off by one uninterrupted run with the release bars
+from a fresh clone in an empty build folder; it took 58 minutes on 15 cores
+in run ``release_1_3``.
+
+The figures of the README's target table come from the sign-off runs'
+``report.json`` where the sign-off gives one (cells, outline, setup and hold
+slack by mode and corner, drop, power, coverage, mutants, bench stubs), and
+from the own checks for the rest (clock insertion and skew, SLVT share, scan
+chains, flat timing, rate switch and duty). A setup figure by mode,
+``setup_slack_MODE_SS_ns``, is the worst of the register, input and output
+paths of that mode, so it can lie on an input or output budget rather than
+between registers; record ``setup_paths`` names each one.
+
+Own checks
+----------
+
+The own checks judge what the sign-off command does not measure, or measure
+the design where the sign-off's bench does not reach. Each one is seen to fail
+on a broken input in ``tests/cases/`` (or beside its bench), by a target that
+ends in ``-fails`` and passes only when the check fails on the finding it
+names. The table gives each check of ``make signoff``: the step that runs it,
+what it judges, and its broken input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check and step
+     - Judges
+     - Broken input
+   * - ``make check-memory-clocks`` (rtl-checks)
+     - each bin memory's clock gates pass exactly the edges its writes and
+       reads need, against an ungated copy
+     - ``bin_ram_write_gate_on_read_enable.sed``, the write gate opened by the
+       read enable (``check-memory-clocks-fails``)
+   * - ``make check-register-gates`` (rtl-checks)
+     - each fill count and answer register against an ungated copy, in the
+       unit benches and in the top-level bench with shadows
+     - ``count_gate_without_bin_clear.sed`` and
+       ``answer_gate_without_request.sed`` (``check-register-gates-fails``)
+   * - ``make check-power-window`` (rtl-checks)
+     - the sign-off's power window covers the workload's full-load phase
+       (below)
+     - ``power_window_into_bring_up.sed``, a window from 4,800 ns
+       (``check-power-window-fails``)
+   * - ``make check-power-window-activity`` (judged-checks)
+     - each level's activity against its window (below)
+     - ``activity_cclk_tenth.sed`` (``check-power-window-activity-fails``)
+   * - ``make check-drop-count`` (rtl-checks)
+     - every DROP_COUNT answer is a count that the lane held at most 4 cclk
+       edges before it was read
+     - ``drop_flag_one_cycle.sed``, the change flag held one lane cycle
+       instead of four (``check-drop-count-fails``)
+   * - ``make check-capture-gate`` (rtl-checks)
+     - no capture edge outside a change, the core reset or ``scan_en``
+       (below)
+     - ``capture_flag_stuck.sed`` and ``capture_without_reset.sed``
+       (``check-capture-gate-fails``)
+   * - ``make check-lane-clear`` (rtl-checks)
+     - a one-cycle lane clear in test mode lets no earlier stub out late
+       (below)
+     - ``formatter_clear_kept.sed`` (``check-lane-clear-fails``)
+   * - ``make check-four-state`` (layout-checks, in ``own-checks``)
+     - no control or data output of the top is unknown once the resets have
+       acted, on the RTL with four-state values
+     - ``ahb_hresp_no_reset.sed`` and ``stream_out_valid_no_reset.sed``, each
+       failing on its own output (``check-four-state-fails``, rtl-checks)
+   * - ``make check-power-up`` (layout-checks, in ``own-checks``)
+     - the power-up reset from an unknown start, from eight random two-state
+       starts and, by ``make check-power-up-worst``, from the slowest rate mux
+       starts, with at least four lane edges in reset (run
+       ``power_up_worst``)
+     - ``bridge_takes_access_in_core_reset.sed`` (``check-power-up-fails``)
+       and ``power_up_reset_4ns.sed`` (``check-power-up-worst-fails``), both in
+       rtl-checks
+   * - ``make check-mutant-proofs`` (rtl-checks)
+     - the port draw's survivor 27 (bit 1 of the aligner's bad-frame count
+       inverted) is equivalent, at the readers only and as the draw builds
+       it, by a formal proof with SymbiYosys and Yosys (``tb/proofs/``)
+     - the control, bit 0 inverted (``aligner_bad_frames_bit0.sed`` and
+       ``aligner_bad_frames_bit0_held.sed``), which must not prove, and for
+       which a search from zeros must find a trace that breaks the count's map
+   * - ``make check-clock-targets`` and ``check-clock-targets-top``
+       (layout-checks, in ``own-checks``)
+     - the lane trees after the rate mux (420 ps, 80 ps skew), cclk into the
+       ports (600 ps, 100 ps) and hclk (350 ps, 80 ps), one corner a session
+       at SS, TT and FF in full and half rate
+     - ``clock_detour.tcl`` (``check-clock-targets-fails``, run by itself;
+       record ``own_checks``)
+   * - ``make check-vt-share`` (layout-checks, in ``own-checks``)
+     - SLVT cells at most 25% of the port and of the whole design
+     - ``netlist_all_slvt.sed`` (``check-vt-share-fails``, run by itself;
+       record ``own_checks``)
+   * - ``make check-rate-switch`` (layout-checks, in ``own-checks``)
+     - port 5 from full to half rate and back under traffic on the RTL: no
+       phase under 445.5 ps at the mux output, no stub lost or repeated
+     - ``rate_mux_no_break_before_make.sed`` (``check-rate-switch-fails``, run
+       by itself; record ``own_checks``)
+   * - ``make rate-switch`` (layout-checks)
+     - the same switch on the RTL and on the routed netlists with SDF at SS
+       and FF (integration notes, section "Rate switch")
+     - the mux without break-before-make on the RTL
+       (``rate_mux_no_break_before_make.sed``) and in the routed netlist, and
+       a sector stream that sends a word twice (``tests/rate_switch/``), all
+       run by the target
+   * - ``make check-floorplan`` and ``check-floorplan-top`` (layout-checks)
+     - the port's utilization, size, blockages, pins, layers, scan and
+       macros against its flow settings, and the top's macro orientations and
+       channels
+     - ``ssr_port_pin_wrong_edge.mk`` (``check-floorplan-fails``, in CI) and
+       ``dalkey_ssr_port_unmirrored.mk`` (``check-floorplan-top-fails``, run by
+       itself)
+   * - ``make check-port-rows`` (layout-checks)
+     - every row of the port (name, site, origin, orientation, count, step)
+       against the frame of release 1.1's routed port, beside the sign-off's
+       ``[frozen]`` table, which keeps pins, pin order and outline
+     - ``frame_row_short.sed``, one row a site shorter
+       (``check-port-rows-fails``)
+   * - ``make check-bumps`` (layout-checks)
+     - each bump feed point that the grid settings give lies on an M9 strap
+       of its rail in the routed top, and ``signoff/dalkey_ssr_bumps.toml``
+       equals what the settings give (integration notes, section "Power grid
+       and bumps")
+     - pads a quarter pitch off the bump grid (``check-bumps-fails``, run by
+       itself)
+   * - ``make check-gds-merge`` (layout-checks)
+     - the top's merged GDS holds the port's cells as in the port's own GDS
+       and the kit's cells as in the kit's, and no cell holds a shape twice
+     - ``gds_merge_doubled.py``, the port's GDS read over the top's as the
+       flow's own GDS step merges (``check-gds-merge-fails``)
+   * - ``make check-scan-shift-port`` and ``check-scan-shift-top``
+       (layout-checks)
+     - every flop of the 18 chains of the routed netlists shifts in and out
+       (integration notes, section "Scan")
+     - ``scan_chain_cut.sed`` (``check-scan-shift-fails``, run by itself;
+       record ``scan_shift``)
+   * - ``make hold-buffers`` (layout-checks)
+     - the hold buffers of both routed databases by path class (run
+       ``hold_buffers``)
+     - none: it counts and judges nothing
+   * - ``make flat-timing`` (judged-checks)
+     - the top with the ports' netlists and parasitics inside it, every mode
+       at SS, TT and FF (run ``flat_timing``)
+     - seven broken inputs (``flat-timing-fails``, run by itself; record
+       ``flat_timing``)
+   * - ``make clock-duty`` (judged-checks)
+     - the word clocks' phases at every rate mux output and lane flop, flat
+       at SS, TT and FF (run ``rate_switch_phase``)
+     - ``rate_mux_test_cell_renamed.sed`` (``clock-duty-fails``)
+   * - ``make gate-timing`` (judged-checks)
+     - the top's clock tree nets under the tree builder's 70 ps slew limit,
+       and the clock gates' enable timing
+     - ``count_gate_late_enable.tcl``, a chain of buffers before one count
+       gate's enable (``gate-timing-fails``)
+   * - ``make power-breakdown`` (judged-checks)
+     - the power of both sign-off runs by group, SRAM, module and clock load,
+       adding up to each run's figure, with each SRAM at 1.2 mW at least
+     - ``activity_no_sram_clocks.sed``, ``instances_cut_off.sed`` and
+       ``instances_sram_starved.sed`` (``power-breakdown-fails``)
+
+The gate checks are described with the gates in the plan, sections "Power
+recovery (release 1.2)" and "Power and drop on the sustained workload (release
+1.3)", the power-up reset in the integration notes, section "Resets", and the
+hand-off's model comparison in their sections "Hand-off views" and "Reading
+the top's models". ``make handoff`` runs that comparison, and ``make
+handoff-compare-fails`` and ``make handoff-sdc-fails`` must fail on a model
+written without the derate and on a changed test-input budget.
+
+Power window
+~~~~~~~~~~~~
+
+The sign-off's power and drop checks can count activity over a window of the
+workload run alone, given in a level's configuration as ``from_ns`` and
+``to_ns`` of its ``[power]`` table. The window is meant to cover the
+workload's full-load phase, after bring-up and register configuration (which
+run with the word clocks stopped) and after the lanes are set to three stubs a
+lane and crossing, and to end before the lanes stop. Two own checks show that
+it does.
+
+``make check-power-window`` runs the workload on the RTL with a monitor beside
+the bench as a second top, which reads the bench's and the design's signals by
+their hierarchical names. It counts in 50 ns bins from the window's start,
+takes the window from the top's configuration (``POWER_WINDOW_CONFIG``) and
+writes the table of counts by bin and port, with the verdict, to
+``build/checks/power_window/power_window.txt``. It passes when every rule
+below holds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Rule in every bin
+   * - ``cclk``, ``lclk_full`` and ``lclk_half`` at each port's pins, ``hclk``
+     - rising edges within one of the bin's length over the period (0.891,
+       0.891, 1.782 and 4.0 ns)
+   * - Each port's ``stub_valid``
+     - at least 90% of the port's own mean over the window, and the mean at
+       least 90% of the window's cclk cycles
+   * - Each lane's aligned stubs (``stub_valid`` of ``u_aligner``)
+     - at least one stub
+   * - Each sector stream
+     - at least one packet closed, and at least 90% of the stream's mean number
+       of stubs
+
+A partial bin at the window's end is judged pro rata, and only on its clocks if
+it is shorter than a crossing (28 cclk cycles), because a lane can be between
+frames for that long.
+
+``make check-power-window-activity`` runs after the sign-off runs and reads
+the activity run of each level (``POWER_WINDOW_PORT_RUN`` and
+``POWER_WINDOW_TOP_RUN``, by default ``PORT_SIGNOFF`` and ``TOP_SIGNOFF``,
+each judged against the configuration of its name in ``signoff/`` or the one
+that ``POWER_WINDOW_PORT_CONFIG`` and ``POWER_WINDOW_TOP_CONFIG`` name). The
+rising edges that each clock's transitions per second in ``activity.tcl``
+give over the window must lie within one of the window over the clock's
+period, tclk must stand still, and each port's ``stub_valid`` must be high for
+at least 90% of the window. The ``SIGNOFF clock`` lines of the run's log give
+the periods, but they count the edges of the whole run even in a windowed run,
+so their counts are listed and not judged. A run made without a window fails
+on the word clocks, which stand still until the lanes start.
+
+``make check-power-window-fails`` must fail on a window that starts in
+bring-up, and ``make check-power-window-activity-fails`` on the port's
+activity with cclk's transitions cut to a tenth (``tests/cases/``). Why the
+window was chosen, and what releases 1.0 to 1.2 counted instead, is in the
+plan, section "The window", and in record ``power_window_release_1_2``.
+
+Lane clear
+~~~~~~~~~~
+
+``make check-lane-clear`` runs the port RTL (``RTL_FOLDER``) at its pins in
+test mode, with tclk on the lane tree and on ``cclk``. Once a trial, at each of
+the 28 word positions of a frame, it gives ``rst_lane_n`` a 12 ns pulse over a
+single tclk edge, which clears every lane for one lane cycle, and fails on any
+stub of a frame sent before a pulse that leaves the port more than 6 cclk edges
+after the first edge that sampled it low (interface, section "Resets"). It also
+fails unless a one-cycle clear met a stub in every lane's formatter first
+stage. ``make check-lane-clear-fails`` applies
+``tests/cases/formatter_clear_kept.sed`` to the formatter of every lane, so
+that its clear no longer empties ``valid_product``, and must fail on a late
+stub. That change in lane 6 alone is survivor 16 of the port's mutant draw,
+which the locked bench does not catch. It is reachable only in test mode. Both
+take about a second.
+
+Capture gates
+~~~~~~~~~~~~~
+
+``make check-capture-gate`` runs two cases of the drop-count testbench on the
+port RTL. Every case of that testbench also watches each lane's capture gate,
+and fails on a capture edge outside the core reset and ``scan_en`` that comes
+more than 3 cclk edges after the fourth lane edge following the lane's last
+change (plan, section "Power and drop on the sustained workload (release
+1.3)"). Case ``quiet`` needs 1,000-cycle stretches without a capture edge at
+both rates, and no edge in the lanes left without load while the others drop.
+Case ``late_cclk`` stops cclk, clears every count with a lane reset, lets the
+change flags end and then runs a core reset with cclk, after which every
+DROP_COUNT must read the lane's count of 0. ``make check-capture-gate-fails``
+must fail on ``tests/cases/capture_flag_stuck.sed`` (the synchronized flag
+forced high in every lane, survivor 14 of the sign-off's main draw) and on
+``tests/cases/capture_without_reset.sed`` (the enable without its core reset
+term, survivor 91 of the control draw). Each takes about 2 s.
+
+Continuous integration
+----------------------
+
+``make ci`` is the test command, which CI runs on every landing from a clean
+checkout (``scripts/ci.sh``). It runs the design, testbench, mutant and
+coverage checks of the sign-off command on the top, the lock and design checks
+of the port's two configurations, the power window, drop-count, capture-gate
+and lane-clear checks with their broken inputs, the port's flow through
+placement with its constraint, placement, supply and floorplan checks and
+their broken inputs, the equivalence proof of that netlist against the RTL,
+and the early sign-off checks (constraints and taps) of both levels. Its last
+line counts the steps that passed and failed (20 steps).
+
+Levels made elsewhere
+---------------------
+
+The own checks of ``make signoff`` also run on levels made elsewhere, such as
+a level changed after routing, without rebuilding them: ``PORT_WORK``,
+``TOP_WORK``, ``PORT_SIGNOFF``, ``TOP_SIGNOFF`` and ``RTL_FOLDER`` name the
+layouts, sign-off runs and RTL (every file of the design description, and any
+module added), and ``CHECKS``, ``SCAN_SHIFT``, ``FLAT``, ``PORT_CHECKS`` and
+``TOP_CHECKS`` the output folders. A level without stage databases of its own
+names the ones it kept in ``PORT_FLOORPLAN_DB`` and ``PORT_PLACED_DB``, and
+its placed database goes to make with ``-o``. ``CLOCK_DUTY_POINTS`` names the
+cell outputs between a port's word clock pin and its mux output that ``make
+clock-duty`` reports; a point may invert the clock. ``make signoff`` sets
+these for the ECO's port and the patched RTL.
+
+Other targets
+-------------
+
+``make handoff`` writes the views for the chip from the release's levels
+(database, GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF and SDC of both
+levels, with a manifest) into ``build/handoff``; the integration notes say how
+each was made. ``make port-final`` and ``make top-final`` build the routed
+layouts with their GDS, ``make port-views`` the port's LEF and Liberty, and
+``make port-final-timing`` and ``make top-final-timing`` the flow's routed
+timing. ``make top-bumps`` writes the bump feed points of the sign-off
+configuration from the grid settings. ``make rate-switch`` and ``make
+clock-duty`` measure the word clocks (the duty cycle at every rate mux and
+lane flop, flat at SS, TT and FF). ``make eco-port`` builds the ECO's port in
+``build/eco``, and ``make eco-cell-search`` runs the search that chose the
+ECO's cells. ``make memory-timing`` and ``make gate-timing`` report timing
+around the clock gates of a routed top, and ``make memory-tap-load`` what the
+memories' feeds do to the column's clock. ``make power-breakdown`` shows
+where the power of both sign-off runs goes, by group, SRAM, module and clock
+load. ``make signoff-frame`` and ``make signoff-port-frame`` cut the frames of
+release 1.1's top and port for the ``[frozen]`` tables. ``build/`` holds every
+result and is not committed; it may be a link to a cache folder.
+
+Releases and their RTL
+----------------------
+
+The RTL was frozen at commit 48d610c. Release 1.1 changes it only by the
+patch in ``eco/``, which make applies to a copy. Release 1.2 changes the top's
+RTL for power, with its reason from the sign-off's power report (record
+``power_release_1_1``): the clock gates of the bin memories, the fill counts
+and the answers (commits 525c503, 856a9ad, 91d1dc4 and dc47a31). Release
+1.3 changes the port's RTL for power on the sustained load, with its reason
+from the window's power breakdown (record ``power_window_release_1_2``): the
+drop counts' gate and change flag, the gated drop-count copies (commit
+e4f096c) and the aligner's frame gates (commit 7d20fe9). make therefore builds
+release 1.3's port, on which the same ECO works. The outline that the 58%
+starting utilization of the port gives is a die of 566.838 x 141.480 um
+(80,196 um2, 4.01:1), with ports of 53.244 x 132.840 um in a row around a 70 um
+column. From here on an RTL change needs a reason from a report, a review or a
+failing test.
+
+Releases 1.0 to 1.2 stay signed off on commits 08c9d53, 2c01fd0 and b0e39f1
+(runs ``release_1_0``, ``release_1_1`` and ``release_1_2``) and build from
+those commits, each into an empty build folder, with ``make signoff
+SIGNOFF_FLAGS=--release`` and ``make handoff``. Their sign-off configurations
+count power over the whole workload run, so their power and drop figures are
+those of the whole run, with the word clocks stopped for most of it (record
+``power_window_release_1_2``). Main builds none of their layouts, because both
+levels' RTL has changed since. ``make signoff-1.0``, ``make eco-top`` and
+``make eco-attempt-NAME`` are gone for that reason; the port's ECO and its
+cell search remain.
+
+What the checks leave out
+-------------------------
+
+* The sign-off command's DRC reads a fifth of each die in 10 um windows (36 of
+  the port's 84, 171 of the top's 855). Runs with seven more seeds on the port
+  and three on the top of release 1.0 found no violation either, and together
+  reached at least 64 of the port's windows and 302 of the top's (run
+  ``release_1_0``). No further seeds were run on release 1.3's layouts, and
+  the rest of the die is not checked.
+* The sign-off command hashes its inputs when a run ends, not when it reads
+  them (``signoff/pending``, row ``signoff_input_hashes``, a 'tool:' row, seen
+  again on version 1.6d for release 1.3). The flat timing and the hand-off
+  check the layout themselves.
+* The clock gates are shown to pass exactly the edges their registers and
+  memories need by ``make check-memory-clocks``, ``make
+  check-register-gates`` and ``make check-capture-gate``, and not by the
+  sign-off's bench.
+* Power and drop are counted on the window of the workload's full-load phase.
+  The window comes from the bench's default seed. The SRAM's Liberty has only
+  a typical view and puts no energy on its address, data and mask pins
+  (7.2 mW over the eight SRAMs on the window by its own tables, which the
+  sign-off does not count), so every SRAM figure is an estimate. On the
+  window each SRAM draws 2.74 mW of Liberty power, above the specification's
+  1.2 mW, so the sign-off counts it as Liberty gives it.
+* The ECO's attempts and the cell search were timed with the flow's own
+  extraction; only the released table went through the sign-off runs.
+* The port's Liberty views carry no derate, so the top's own timing through
+  them is about 5% light at the port pins, which only flat timing covers.
+  For ASAP7 the three corners' parasitics are one extraction.
+* The four-state run deposits the reset synchronizers' states at time 0 on the
+  RTL. The sign-off bench starts from zeros, so the power-up from unknown and
+  random starts is only in ``make check-power-up`` and the gate-level runs.
+  The bench's own checks do not notice a lane domain that missed its pin
+  reset; only the checks of run ``power_up_worst`` do.
+* The lane clear and capture gate checks run on the RTL only, with one seed.
+
+Repository layout
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``rtl/``
+     - the RTL, one module per file
+   * - ``model/``, ``tb/``
+     - the reference model and the top-level testbench; ``tb/models/`` holds
+       simulation models of the SRAM and of the few library cells that the RTL
+       instantiates
+   * - ``constraints/``
+     - the SDC of both levels in full, half and shift
+   * - ``flow/``
+     - the flow's settings and scripts (floorplan, pins, grid, scan, clock tree,
+       repair)
+   * - ``signoff/``
+     - the sign-off configurations, the specification's locked limits and the
+       list of open items
+   * - ``designs/``
+     - the design descriptions that the sign-off command reads
+   * - ``eco/``
+     - the rate mux ECO of release 1.1: the RTL patch, the ECO script, the
+       cell tables of the attempts (built by make from commit 2c01fd0) and the
+       search that chose the cells
+   * - ``scripts/``, ``tests/``
+     - own checks, their benches and their broken inputs (``tests/cases/``)
+   * - ``runs/``
+     - the table of runs and a record of each run that decided something
+   * - ``tools/``
+     - everything that names the team's tools
