@@ -660,7 +660,9 @@ die, rows, macro places, pins, pin order and supply wiring, so the chip's
 floorplan takes it unchanged. Both levels' timing models change with their
 new layouts. Releases 1.0 to 1.2 (commits 08c9d53, 2c01fd0 and b0e39f1) stay
 signed off. What stays open is listed in ``signoff/pending`` and in the
-README, section "Open items". For the chip these matter:
+README, section "Open items", and the limits of the checks in *DALKEY-SSR
+sign-off and own checks*, section "What the checks leave out". Of those, these
+matter for the chip:
 
 * The power and drop figures of releases 1.0 to 1.2 were counted over the
   whole workload run with the word clocks stopped for most of it, and are
@@ -670,17 +672,25 @@ README, section "Open items". For the chip these matter:
   444.6 ps at SS, 445.3 ps at TT and 445.1 ps at FF, within 0.9 ps of half a
   period (445.5 ps), in either state of tclk (444.8, 445.4 and 445.1 ps in
   releases 1.1 and 1.2). In release 1.0 it was 426.2 ps at SS. The lane flops
-  ask at most 92.2 ps of pulse width, so their own checks hold with margin,
-  but the specification's bound is not met exactly on the routed design, and
-  any duty-cycle error of the word clock at the block's pin adds to these
-  figures.
+  ask at most 92.2 ps of pulse width at SS in release 1.3, so their own
+  checks hold with margin, but the specification's bound is not met exactly
+  on the routed design, and any duty-cycle error of the word clock at the
+  block's pin adds to these figures (``signoff/pending`` row
+  ``rate_switch_phase``).
+* From some power-up states a port's rate mux passes both word clocks for a
+  few nanoseconds during the reset (run ``power_up_worst``); section "Resets"
+  recommends holding the resets beyond the minimum for that reason.
 * Flat timing, with the ports' netlists inside the top, gives +17.9 ps of
   setup at SS and +1.2 ps of hold at FF in shift mode, on a path inside port
   7 between its cclk and lane trees, which both carry tclk in shift mode. The
   top's sign-off times the ports by their Liberty views, which carry no
   derate, and does not see paths inside a port; only flat timing does.
-* The block's power at the chip depends on the traffic: the SRAMs' clocks run
-  only in cycles that write or read (57.6% and 28.5% of cycles in the
-  full-load phase), and a lane's drop-count and frame registers are clocked
-  only when they change.
+* The top's static drop is 1.30% on the full-load phase, 1.03% in release 1.2,
+  at one level-4 clock buffer at the column's west edge (x 261.3, y 85.1 um),
+  within the top's 2.75% (record ``power_window_release_1_3``).
 * All three corners use one extraction, as the kit gives one set of RC rules.
+
+The block's power at the chip depends on the traffic: the SRAMs' clocks run
+only in cycles that write or read (57.6% and 28.5% of cycles in the full-load
+phase), and a lane's drop-count and frame registers are clocked only when
+they change.
