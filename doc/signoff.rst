@@ -91,11 +91,12 @@ Own checks
 ----------
 
 The own checks judge what the sign-off command does not measure, or measure
-the design where the sign-off's bench does not reach. Each one is seen to fail
-on a broken input in ``tests/cases/`` (or beside its bench), by a target that
-ends in ``-fails`` and passes only when the check fails on the finding it
-names. The table gives each check of ``make signoff``: the step that runs it,
-what it judges, and its broken input.
+the design where the sign-off's bench does not reach. A check is seen to fail
+on a broken input in ``tests/cases/`` (or beside its bench), mostly by a
+target that ends in ``-fails`` and passes only when the check fails on the
+finding it names. The table gives each check of ``make signoff``, the step
+that runs it, what it judges and its broken input, or says that it has
+none.
 
 .. list-table::
    :header-rows: 1
@@ -220,7 +221,10 @@ what it judges, and its broken input.
        ``flat_timing``)
    * - ``make clock-duty`` (judged-checks)
      - the word clocks' phases at every rate mux output and lane flop, flat
-       at SS, TT and FF (run ``rate_switch_phase``)
+       at SS, TT and FF (run ``rate_switch_phase``). It fails on a missing
+       input, point or figure, and reports the phases without judging them
+       against the bound of 445.5 ps, which ``signoff/pending`` lists as open
+       (row ``rate_switch_phase``)
      - ``rate_mux_test_cell_renamed.sed`` (``clock-duty-fails``)
    * - ``make gate-timing`` (judged-checks)
      - the top's clock tree nets under the tree builder's 70 ps slew limit,
@@ -334,6 +338,28 @@ must fail on ``tests/cases/capture_flag_stuck.sed`` (the synchronized flag
 forced high in every lane, survivor 14 of the sign-off's main draw) and on
 ``tests/cases/capture_without_reset.sed`` (the enable without its core reset
 term, survivor 91 of the control draw). Each takes about 2 s.
+
+Mutant survivors
+----------------
+
+Release 1.3's port draw catches 28 of 30, with two more proved equivalent by
+the sign-off. Survivor 16 (the formatter's clear kept off ``valid_product``)
+shows only for a lane reset of one lane cycle, which test mode can give, and
+``make check-lane-clear`` catches it at the port's pins. Survivor 27 (bit 1 of
+the aligner's bad-frame count inverted) is proved equivalent as the draw
+builds it by ``make check-mutant-proofs``. The top's draw catches 28 of 30 and
+its control draw 19 of 20. Survivor 14 (a synchronized drop-change flag stuck
+at 1) changes only power, and control survivor 91 (the capture enable without
+its core reset term) changes only a count read after a lane reset with cclk
+stopped. ``make check-capture-gate`` catches both. Survivor 23 holds a test
+mode input of the cclk test mux at 0, which no bench run in a functional mode
+can see, as in release 1.2, and has no test.
+
+Release 1.0's port draw passes at 26 of 30 and release 1.1's at 27 of 30.
+Their survivors are the changes above under other numbers, and release 1.0's
+12 and 14 move a capture edge to the falling edge and show at no pin in a
+simulation without delays (runs ``verification_closure`` and
+``eco_port_mutants``).
 
 Continuous integration
 ----------------------
@@ -449,6 +475,11 @@ What the checks leave out
   The bench's own checks do not notice a lane domain that missed its pin
   reset; only the checks of run ``power_up_worst`` do.
 * The lane clear and capture gate checks run on the RTL only, with one seed.
+* The rate-switch simulation with SDF finds 439.2 ps at SS for the steady
+  full-rate clock, where the timer finds 444.6 ps, because the SDF gives each
+  arc one delay, taken at the worst input slew of the NAND gates of the rate
+  mux, which their enable pins set. Record ``release_1_1`` shows the same for
+  release 1.1's 439.6 ps.
 
 Repository layout
 -----------------

@@ -101,7 +101,7 @@ Before and after
      - port 1,053, top 1,764
      - port 1,160, top 1,680
    * - cells, routed without fill and taps
-     - port 23,388, top 33,401
+     - port 23,388 (as in release 1.1), top 33,401
      - port 23,321, top 33,990
    * - shortest full-rate phase at a mux output, SS, TT, FF
      - 444.8, 445.4, 445.1 ps

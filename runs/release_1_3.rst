@@ -124,7 +124,8 @@ passed:
        broken inputs fail
    * - clock duty
      - shortest full-rate phase at a mux output 444.6 / 445.3 / 445.1 ps at
-       SS, TT and FF (open row ``rate_switch_phase``); the broken input fails
+       SS, TT and FF (open row ``rate_switch_phase``), the widest pulse that
+       a lane flop's Liberty asks 92.2 ps at SS; the broken input fails
    * - hold buffers by class
      - 1,160 a port and 1,680 at the top
    * - power breakdown
@@ -180,3 +181,6 @@ Corrections
   the output ``reg_rdata[1]`` from ``u_regs/rdata_low[1]``; the text above now
   gives it. The other setup and hold figures here equal the run's
   ``report.json`` (record ``setup_paths``).
+* The clock duty row now also gives the widest pulse that a lane flop's
+  Liberty asks at SS (92.2 ps, from this run's ``make clock-duty`` report),
+  which the integration notes cite.
