@@ -1,14 +1,13 @@
 DALKEY-SSR sign-off and own checks
 ==================================
 
-This document describes how DALKEY-SSR is signed off: what ``make signoff``
-builds and runs, the sign-off command's configurations, each own check that
-``make signoff`` and CI run beside the sign-off command, how those checks run
-on levels made elsewhere, how the earlier releases build, and what the checks
-leave out. The README gives the status, the targets with their figures and the
-open items. The design is described in *DALKEY-SSR design plan*, the pins and
-registers in *DALKEY-SSR interface*, and what the chip receives in
-*DALKEY-SSR integration*.
+DALKEY-SSR is signed off at two levels, the port with its rate mux ECO and the
+top, by the sign-off command and by our own checks, which judge what the
+command does not measure. One ``make signoff`` builds both levels from a clean
+checkout and runs both. The README gives the status, the targets with their
+figures and the open items. The design is described in *DALKEY-SSR design
+plan*, the pins and registers in *DALKEY-SSR interface*, and what the chip
+receives in *DALKEY-SSR integration*.
 
 Sign-off
 --------
