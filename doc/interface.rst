@@ -31,7 +31,7 @@ Clocks
      - AHB-Lite slave
    * - ``tclk``
      - 10.0 ns
-     - scan shift and capture
+     - scan shift and capture, and every domain in test mode
 
 All clocks are asynchronous to each other. Both word clocks of every port must
 run whenever the block is powered, because the glitch-free rate mux can only
@@ -41,7 +41,11 @@ mux output (see Rate switch) is exactly a 50% phase of ``lclk_full``.
 
 With ``test_mode`` at 1 every clock tree runs from tclk. The top then drives
 tclk onto the ``cclk`` pin of every port partition as well as onto its
-``tclk`` pin.
+``tclk`` pin. With ``scan_en`` at 0 the block works as in service at tclk's
+rate: the lanes, bins, sector streams, registers and AHB slave all run on
+tclk, and ``cclk`` and ``hclk`` have no effect, whether they run or stand
+still at either level. Lane data, AHB signals and the release of ``hresetn``
+then follow tclk.
 
 Top-level ports
 ---------------
