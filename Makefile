@@ -386,3 +386,6 @@ include scripts/drop_count.mk
 
 # One-cycle lane reset at the port pins in test mode
 include scripts/lane_clear.mk
+
+# Both clock roots of the top on tclk in test mode
+include scripts/test_clock.mk

@@ -63,6 +63,11 @@ step capture-gate-broken-input make --no-print-directory check-capture-gate-fail
 step lane-clear make --no-print-directory check-lane-clear THREADS="$threads"
 step lane-clear-broken-input make --no-print-directory check-lane-clear-fails THREADS="$threads"
 
+# The top in test mode with cclk and hclk stopped or running: logic behind both clock roots must run on
+# tclk, and fails with either test mux's select input held at 0 (the top draw's survivor 23 and its twin)
+step test-clock make --no-print-directory check-test-clock THREADS="$threads"
+step test-clock-broken-inputs make --no-print-directory check-test-clock-fails THREADS="$threads"
+
 # Port flow through placement with its checks, the floorplan check, and the
 # netlist of that flow against the RTL
 step port-flow make --no-print-directory ci-port-flow THREADS="$threads"

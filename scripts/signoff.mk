@@ -17,7 +17,8 @@ TOP_SIGNOFF_THREADS ?= 12
 RTL_CHECKS := check-four-state-fails check-power-up-fails check-power-up-worst-fails check-mutant-proofs \
   check-memory-clocks check-memory-clocks-fails check-register-gates check-register-gates-fails \
   check-power-window check-power-window-fails check-drop-count check-drop-count-fails \
-  check-capture-gate check-capture-gate-fails check-lane-clear check-lane-clear-fails
+  check-capture-gate check-capture-gate-fails check-lane-clear check-lane-clear-fails \
+  check-test-clock check-test-clock-fails
 LAYOUT_CHECKS := own-checks check-floorplan check-floorplan-top check-port-rows check-port-rows-fails check-bumps check-gds-merge check-gds-merge-fails \
   check-scan-shift-port check-scan-shift-top rate-switch hold-buffers
 JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-breakdown-fails \
@@ -31,8 +32,9 @@ JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-b
 
 # Release 1.3: the port built anew from the RTL with its power recovery, on release 1.0's floorplan, with
 # release 1.1's rate mux ECO, and the top built anew on it. The port's checks run on the ECO's port, and
-# the RTL checks on the patched RTL. Releases 1.0 to 1.2 build from their own commits (README).
-RELEASE := 1.3
+# the RTL checks on the patched RTL. Releases 1.0 to 1.2 build from their own commits (README). Release
+# 1.3.1 adds the test-clock check to the RTL checks and builds the same layouts as release 1.3.
+RELEASE := 1.3.1
 PORT_CONFIG := signoff/ssr_port_eco.toml
 TOP_CONFIG := signoff/dalkey_ssr.toml
 LEVELS = PORT_WORK=$(ECO_PORT_WORK) PORT_SIGNOFF=$(BUILD)/signoff/ssr_port_eco \
