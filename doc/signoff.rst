@@ -135,6 +135,11 @@ none.
      - a one-cycle lane clear in test mode lets no earlier stub out late
        (below)
      - ``formatter_clear_kept.sed`` (``check-lane-clear-fails``)
+   * - ``make check-test-clock`` (rtl-checks)
+     - the top's RTL in test mode runs on tclk behind both clock roots, with
+       cclk and hclk stopped low, stopped high or running (below)
+     - ``cclk_mux_select_held.sed`` and ``hclk_mux_select_held.sed``, one
+       test mux's select input held at 0 (``check-test-clock-fails``)
    * - ``make check-four-state`` (layout-checks, in ``own-checks``)
      - no control or data output of the top is unknown once the resets have
        acted, on the RTL with four-state values
@@ -338,6 +343,35 @@ forced high in every lane, survivor 14 of the sign-off's main draw) and on
 ``tests/cases/capture_without_reset.sed`` (the enable without its core reset
 term, survivor 91 of the control draw). Each takes about 2 s.
 
+Test clock
+~~~~~~~~~~
+
+In test mode both clock roots of the top come from tclk through a test mux
+(``u_cclk_mux`` and ``u_hclk_mux``), and with ``scan_en`` low the block must
+work as in service, whatever cclk and hclk do (interface, section "Clocks").
+``make check-test-clock`` runs the top's RTL (``RTL_FOLDER``) so, with tclk at
+10 ns and the word clocks running, in three cases of one run each: cclk and
+hclk stopped low, stopped high, and running at their own periods. Each case
+must see, on tclk's edges, the AHB slave answer an address outside both
+ranges and a byte access with ERROR at once, a bc0 start empty packets on
+both sectors 293 to 299 tclk cycles later and then every 28 cycles, register
+writes to port 0 read back through the bridge, STATUS aligned, stubs of port
+0's lanes 0 and 2 leave on sectors 0 and 1 in bend order, and LATE_COUNT
+count the stubs of a lane sent 20 crossings late. Each failure names the
+side that failed (``hclk logic`` or ``cclk logic``).
+
+``make check-test-clock-fails`` switches one mux at a time to a copy whose
+inverter input (pin A of ``u_invert``) is held at 0, so that its root becomes
+the functional clock ORed with tclk. On ``u_cclk_mux`` this is survivor 23 of
+the top's draw (``tests/cases/cclk_mux_select_held.sed``), and
+``tests/cases/hclk_mux_select_held.sed`` makes the same change on
+``u_hclk_mux``. The stopped-high and running cases must each fail on the
+changed side first and never on the other: the cclk change with no packet
+after bc0 (stopped high) or a packet out of place (running), the hclk change
+with an ERROR answer missing or cut short. With the clocks stopped low the
+changed root is tclk exactly, so that case passes on both changes. Each
+target takes about 2 s.
+
 Mutant survivors
 ----------------
 
@@ -351,8 +385,9 @@ its control draw 19 of 20. Survivor 14 (a synchronized drop-change flag stuck
 at 1) changes only power, and control survivor 91 (the capture enable without
 its core reset term) changes only a count read after a lane reset with cclk
 stopped. ``make check-capture-gate`` catches both. Survivor 23 holds a test
-mode input of the cclk test mux at 0, which no bench run in a functional mode
-can see, as in release 1.2, and has no test.
+mode input of the cclk test mux at 0, which no run of the locked bench can
+see because none sets ``test_mode``. ``make check-test-clock`` catches it in
+test mode with cclk stopped high and with cclk running (release 1.3.1).
 
 Release 1.0's port draw passes at 26 of 30 and release 1.1's at 27 of 30.
 Their survivors are the changes above under other numbers, and release 1.0's
@@ -366,12 +401,12 @@ Continuous integration
 ``make ci`` is the test command, which CI runs on every landing from a clean
 checkout (``scripts/ci.sh``). It runs the design, testbench, mutant and
 coverage checks of the sign-off command on the top, the lock and design checks
-of the port's two configurations, the power window, drop-count, capture-gate
-and lane-clear checks with their broken inputs, the port's flow through
+of the port's two configurations, the power window, drop-count, capture-gate,
+lane-clear and test-clock checks with their broken inputs, the port's flow through
 placement with its constraint, placement, supply and floorplan checks and
 their broken inputs, the equivalence proof of that netlist against the RTL,
 and the early sign-off checks (constraints and taps) of both levels. Its last
-line counts the steps that passed and failed (20 steps).
+line counts the steps that passed and failed (22 steps).
 
 Levels made elsewhere
 ---------------------
