@@ -76,3 +76,5 @@ release_1_3,2026-12-21 16:24,f3eed4b,ssr_port,make signoff --release (fresh clon
 release_1_3,2026-12-21 16:24,f3eed4b,dalkey_ssr,make signoff --release (fresh clone; layouts equal power_window_release_1_3),58.9,0.0,7.0,,0,4874.1,"SIGNOFF PASS dalkey_ssr 31 checks with record 16 of 16; 86.35 mW on the window, drop 1.294% / 1.302%; flat setup +17.9 ps, hold +1.2 ps (shift FF); shortest full-rate mux phase 444.6 / 445.3 / 445.1 ps; make handoff 9 models within 1 ps"
 setup_paths,2026-12-21 18:11,b0e39f1,ssr_port_eco,signoff --only slack on release 1.1/1.2's ECO port (DEF ac0f7ad3; own output folder),18.2,,3.0,,,,"slack 51 of 51 items passed; setup SS full/half/shift +24.2 / +50.2 / +18.2 ps: half at the output stub_word[6] (worst register path +54.9), shift at the input scan_en; hold FF shift +3.0 at the input scan_in[0]; equal to the recorded figures"
 setup_paths,2026-12-21 18:11,08c9d53,ssr_port,signoff --only slack on release 1.0's port (DEF 620235da; own output folder),18.3,,6.7,,,,"slack 51 of 51 items passed; setup SS full/half/shift +25.1 / +50.2 / +18.3 ps: half at the output stub_word[6] (worst register path +54.9), shift at the input scan_en; hold FF shift +6.7 at the input scan_in[0]; equal to the recorded figures"
+release_1_3_1,2026-12-21 20:49,bd17ef2,ssr_port,make signoff --release (fresh clone; layouts equal release_1_3),24.0,0.0,7.7,,0,4347.4,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; DEFs and netlist equal release 1.3's, GDS equal with the dates zeroed; report.json equal apart from times, folders and the GDS hash; 49 minutes for the whole make signoff"
+release_1_3_1,2026-12-21 20:49,bd17ef2,dalkey_ssr,make signoff --release (fresh clone; layouts equal release_1_3),58.9,0.0,7.0,,0,4874.1,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; make check-test-clock passes stopped low, stopped high and running (2 s), and check-test-clock-fails fails on both muxes' select input held at 0 (top survivor 23 and its hclk twin); every other own check passed"
