@@ -74,8 +74,11 @@ run. ``SIGNOFF_FLAGS`` goes to both sign-off runs: ``--record`` writes their
 figures to ``runs/signoff.csv``, which the ``record`` check of a later run
 compares, and ``--release`` applies the release bars, under which an open item
 fails. A release is signed off by one uninterrupted run with the release bars
-from a fresh clone in an empty build folder; it took 58 minutes on 15 cores
-in run ``release_1_3``.
+from a fresh clone in an empty build folder; it took 49 minutes on 15 cores
+in run ``release_1_3_1``. Both levels' runs must show ``PASS lock``. The command
+finds the locked originals of the limits only next to a checkout in the
+machine's work folder, and from a clone elsewhere it reports that check as not
+applicable (record ``release_1_3_1``).
 
 The figures of the README's target table come from the sign-off runs'
 ``report.json`` where the sign-off gives one (cells, outline, setup and hold
@@ -461,7 +464,9 @@ release 1.3's port, on which the same ECO works. The outline that the 58%
 starting utilization of the port gives is a die of 566.838 x 141.480 um
 (80,196 um2, 4.01:1), with ports of 53.244 x 132.840 um in a row around a 70 um
 column. From here on an RTL change needs a reason from a report, a review or a
-failing test.
+failing test. Release 1.3.1 (commit bd17ef2) changes no RTL and nothing that
+is laid out, and adds ``make check-test-clock`` to the RTL checks, so its
+layouts are release 1.3's (record ``release_1_3_1``).
 
 Releases 1.0 to 1.2 stay signed off on commits 08c9d53, 2c01fd0 and b0e39f1
 (runs ``release_1_0``, ``release_1_1`` and ``release_1_2``) and build from
