@@ -131,3 +131,9 @@ Not run or not judged
 * The open items of release 1.3 stand, with the DRC on a fifth of each die
   and the sign-off command's input hashes taken at the end of a run (rows
   ``rate_switch_phase`` and ``signoff_input_hashes``).
+* The 'tool:' row ``signoff_input_hashes`` was tried again on signoff 1.6d
+  with a placement-only run (own output folder) of a copy of the released
+  port. Its DEF was cut in half 4 s into the run. The check passed with the
+  full layout's figures (cell area 4347.4 um2), so it had read the whole file,
+  and ``report.json`` gave the cut file's hash (ac50f68a26c00681, where the
+  file as read hashes 6461e2c4b84e2f06). The row stays.
