@@ -166,7 +166,7 @@ module dalkey_ssr_tb;
   end
 
   // hclk and tclk may pause during long waits on the orbit. The resets run
-  // starts hclk so that it rises at 12 ns, the end of its power-up reset.
+  // starts hclk so that it rises at 16 ns, the end of its power-up reset.
   bit          slow_clocks_paused = 0;
   realtime     hclk_start = 1.3;
 
@@ -979,7 +979,7 @@ module dalkey_ssr_tb;
   // Start of the resets run: all three resets low from time 0 for the
   // shortest time allowed and released together on an hclk edge, then a write
   // in the first cycle after it
-  localparam realtime SHORTEST_RESET_NS = 12.0;
+  localparam realtime SHORTEST_RESET_NS = 16.0;
   localparam logic [31:0] REFUSED_ORBIT_OFFSET = 32'h0000_0123;
 
   task automatic expect_bus(string phase, logic ready, logic response);

@@ -264,6 +264,21 @@
     switch_rate(5, 0);
     start_lanes(5 * LANES, 6 * LANES - 1);
     wait_crossings(8);
+
+    // Rate writes without the lane soft reset while port 5's lanes send. Its
+    // stubs during the switch may be lost, but every stub that leaves must be
+    // one that a lane was sent, formatted as it was sent.
+    for (int k = 0; k < 2; k++) begin
+      bit     half;
+      longint start;
+      half = k == 0;
+      start = cycle;
+      reg_write(port_base(5) + CONTROL_OFFSET, {30'd0, 1'b0, half});
+      poll_port_status(5, 32'h3000_0000, half ? 32'h2000_0000 : 32'h1000_0000, 1200);
+      port_half[5] = half;
+      model.lane_reset(5, start, cycle);
+      wait_crossings(6);
+    end
     drain();
     checkpoint();
   endtask
@@ -620,6 +635,44 @@
         fail($sformatf("ORBIT_OFFSET reads %08h after a timed-out write of %03h", data, 32'h100 + k));
       end
       orbit = data;
+    end
+
+    // hresetn while cclk stands still after a read whose acknowledge may
+    // still be up. With cclk stopped no access can be carried out, so none
+    // may end with OKAY, and no write may be reported done and lost. The
+    // lanes are quiet here, so their clocks rest.
+    lane_clocks_paused = 1;
+    for (int k = 0; k < 6; k++) begin
+      bit          write;
+      logic [31:0] value;
+      write = k % 2;
+      value = 32'h200 + k;
+      fork
+        begin
+          ahb_transfer(0, port_base(0) + BOUNDARY_OFFSET, 32'h0, 3'b010, 0, data, error, waits);
+        end
+        begin
+          repeat (6 + k / 2) @(negedge hclk);
+          cclk_paused = 1;
+        end
+      join
+      @(negedge hclk);
+      hresetn = 0;
+      repeat (2) @(negedge hclk);
+      hresetn = 1;
+      ahb_transfer(write, ORBIT_OFFSET_ADDRESS, value, 3'b010, 1, data, error, waits);
+      if (!error) begin
+        fail($sformatf("%s of ORBIT_OFFSET after hresetn ends with OKAY (data %08h) while cclk stands still",
+                       write ? "write" : "read", data));
+      end
+      cclk_paused = 0;
+      wait_core_ready();
+      reg_read(ORBIT_OFFSET_ADDRESS, data);
+      if (data != orbit && !(write && data == value)) begin
+        fail($sformatf("ORBIT_OFFSET reads %08h after hresetn, expected %08h", data, orbit));
+      end
+      orbit = data;
+      expect_read(port_base(0) + BOUNDARY_OFFSET, {20'd0, port_boundary[0]});
     end
     set_orbit_offset(0);
     checkpoint();
