@@ -120,6 +120,19 @@ module ssr_port #(
     .q   (lane_enable_seen)
   );
 
+  // The rate mux switches within a cycle of the synchronized rate select's
+  // change. Its aligners are cleared at the next edge, so a frame cut by the
+  // switch sends no stub with bits taken on both clocks, and the lanes lock
+  // again on the new rate.
+  logic rate_half_last;
+  logic rate_changed;
+
+  always_ff @(posedge lclk) begin
+    rate_half_last <= rate_half_seen;
+  end
+
+  assign rate_changed = rate_half_seen ^ rate_half_last;
+
   // Lanes
   logic [8:0][7:0]  lane_data;
   logic [8:0]       fifo_not_empty;
@@ -148,7 +161,7 @@ module ssr_port #(
 
     ssr_lane_aligner u_aligner (
       .clk        (lclk),
-      .clear      (clear),
+      .clear      (clear | rate_changed),
       .rate_half  (rate_half_seen),
       .word       (word),
       .scan_en    (scan_en),

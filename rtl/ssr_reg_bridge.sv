@@ -5,7 +5,11 @@
 // waited 64 hclk cycles ends with an error, but its request stays raised until
 // the acknowledge has come and gone, so that a late acknowledge can never end
 // a later access. Meanwhile, and while the core is seen in reset, new accesses
-// are refused.
+// are refused. hresetn ends the hclk side's accesses but not the handshake: a
+// request still raised stays raised until its acknowledge has come, and the
+// hclk side then waits for the acknowledge to fall, as after any access. The
+// first access after hresetn waits behind it and, like any access, ends with
+// an error after 64 cycles.
 module ssr_reg_bridge (
   // hclk side
   input  logic        hclk,
@@ -42,7 +46,8 @@ module ssr_reg_bridge (
     REQUEST,
     RELEASE,
     ORPHAN,
-    ORPHAN_RELEASE
+    ORPHAN_RELEASE,
+    DRAIN
   } state_t;
 
   // hclk side: synchronized status
@@ -85,8 +90,18 @@ module ssr_reg_bridge (
   assign response_error = waiting & ~response_done & (core_in_reset | expired);
   assign response_rdata = cclk_rdata;
 
+  // The held access changes only while no request is raised. An access that
+  // arrives while the request from before hresetn is still raised is taken
+  // from the AHB slave when that request falls: the slave keeps its address
+  // phase through the wait states, and the master keeps hwdata.
+  logic drain_end;
+  logic hold_load;
+
+  assign drain_end = (state == DRAIN) & (core_in_reset | acknowledge_seen);
+  assign hold_load = (request & ~request_level) | (drain_end & (request | pending));
+
   always_ff @(posedge hclk) begin
-    if (request) begin
+    if (hold_load) begin
       held_write <= request_write;
       held_address <= request_address;
       held_wdata <= request_wdata;
@@ -95,10 +110,19 @@ module ssr_reg_bridge (
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
-      state <= IDLE;
+      // The handshake goes on: a raised request is drained, and a lowered one
+      // waits for its acknowledge to fall. A core in reset drops the request,
+      // as in any state, which also gives the power-up its first state.
       pending <= 1'b0;
       timer <= '0;
-      request_level <= 1'b0;
+      if (core_in_reset) begin
+        state <= RELEASE;
+        request_level <= 1'b0;
+      end else if (request_level) begin
+        state <= DRAIN;
+      end else if (state != IDLE) begin
+        state <= RELEASE;
+      end
     end else begin
       if (request) begin
         pending <= 1'b1;
@@ -140,6 +164,20 @@ module ssr_reg_bridge (
           if (core_in_reset || acknowledge_seen) begin
             state <= ORPHAN_RELEASE;
             request_level <= 1'b0;
+          end
+        end
+
+        // The request from before hresetn. An access waiting behind it that
+        // times out ends with an error, and the request becomes an orphan.
+        DRAIN: begin
+          if (response_error) begin
+            pending <= 1'b0;
+          end
+          if (drain_end) begin
+            state <= response_error ? ORPHAN_RELEASE : RELEASE;
+            request_level <= 1'b0;
+          end else if (response_error) begin
+            state <= ORPHAN;
           end
         end
 
