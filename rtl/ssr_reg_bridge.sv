@@ -97,7 +97,7 @@ module ssr_reg_bridge (
   logic drain_end;
   logic hold_load;
 
-  assign drain_end = (state == DRAIN) & (core_in_reset | acknowledge_seen);
+  assign drain_end = (state == DRAIN) & (core_in_reset | acknowledge_seen | ~request_level);
   assign hold_load = (request & ~request_level) | (drain_end & (request | pending));
 
   always_ff @(posedge hclk) begin
@@ -112,16 +112,12 @@ module ssr_reg_bridge (
     if (!hresetn) begin
       // The handshake goes on: a raised request is drained, and a lowered one
       // waits for its acknowledge to fall. A core in reset drops the request,
-      // as in any state, which also gives the power-up its first state.
+      // as in any state, which also gives the request its power-up value.
       pending <= 1'b0;
       timer <= '0;
+      state <= DRAIN;
       if (core_in_reset) begin
-        state <= RELEASE;
         request_level <= 1'b0;
-      end else if (request_level) begin
-        state <= DRAIN;
-      end else if (state != IDLE) begin
-        state <= RELEASE;
       end
     end else begin
       if (request) begin
@@ -167,8 +163,9 @@ module ssr_reg_bridge (
           end
         end
 
-        // The request from before hresetn. An access waiting behind it that
-        // times out ends with an error, and the request becomes an orphan.
+        // After hresetn, until the request from before it has been answered.
+        // An access waiting behind it that times out ends with an error, and
+        // the request becomes an orphan.
         DRAIN: begin
           if (response_error) begin
             pending <= 1'b0;
