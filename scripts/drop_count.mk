@@ -29,12 +29,16 @@ check-drop-count:
 	done; \
 	exit $$status
 
-# The change flag held for one lane cycle instead of four: the copy then misses the last change of a burst
+# The change flag held for one lane cycle instead of four: the copy then misses the last change of a burst.
+# A count that stops at 16'hFFFF: case wrap then waits for the wrap until its time-out.
 check-drop-count-fails:
-	mkdir -p $(DROP_COUNT_BROKEN)
+	mkdir -p $(DROP_COUNT_BROKEN)/saturates
 	sed -f tests/cases/drop_flag_one_cycle.sed $(RTL_FOLDER)/ssr_lane_fifo.sv > $(DROP_COUNT_BROKEN)/ssr_lane_fifo.sv
 	! cmp -s $(RTL_FOLDER)/ssr_lane_fifo.sv $(DROP_COUNT_BROKEN)/ssr_lane_fifo.sv
 	$(call expect_failure,$(call drop_count_run,$(DROP_COUNT_BROKEN)/traffic,+case=traffic,rtl/ssr_lane_fifo.sv=$(DROP_COUNT_BROKEN)/ssr_lane_fifo.sv),DROP_COUNT [0-8] reads [0-9a-f]*. [0-9]* cclk edges after the lane moved on,$(DROP_COUNT_BROKEN)/traffic/run.log)
+	sed -f tests/cases/drop_count_saturates.sed $(RTL_FOLDER)/ssr_lane_fifo.sv > $(DROP_COUNT_BROKEN)/saturates/ssr_lane_fifo.sv
+	! cmp -s $(RTL_FOLDER)/ssr_lane_fifo.sv $(DROP_COUNT_BROKEN)/saturates/ssr_lane_fifo.sv
+	$(call expect_failure,$(call drop_count_run,$(DROP_COUNT_BROKEN)/wrap,+case=wrap,rtl/ssr_lane_fifo.sv=$(DROP_COUNT_BROKEN)/saturates/ssr_lane_fifo.sv),DROP COUNT FAIL: time-out,$(DROP_COUNT_BROKEN)/wrap/run.log)
 
 # Capture gates of the drop counts' copies, on the same bench. Its gate watch runs in every case above too:
 # no capture edge outside the core reset and scan_en later than 3 cclk edges after the fourth lane edge

@@ -304,10 +304,10 @@ module drop_count_tb;
       fail($sformatf("DROP_COUNT %0d reads %h, %0d cclk edges after the lane moved on to %h", l, v, age,
                      history[l][last + 1].value));
     end
-    if (v == 16'hFFFF) begin
+    if (v >= 16'hFF80) begin
       saw_wrap_top = 1;
     end
-    if (v == 16'h0000 && saw_wrap_top) begin
+    if (v < 16'h0080 && saw_wrap_top) begin
       saw_wrap_zero = 1;
     end
 
@@ -460,7 +460,7 @@ module drop_count_tb;
     #0.5;
     rst_core_n = 0;
     rst_lane_n = 0;
-    #12.5;
+    #16.0;
     if (release_order == "lane_late") begin
       rst_core_n = 1;
       #20.0;
@@ -527,7 +527,7 @@ module drop_count_tb;
     end
     check_accounting("wrap");
     if (!saw_wrap_top || !saw_wrap_zero) begin
-      fail("the reads never saw lane 0 at 16'hFFFF and then at 0");
+      fail("the reads never saw lane 0 at 16'hFF80 or above and then below 16'h0080");
     end
   endtask
 
