@@ -296,11 +296,13 @@ no padding. The functional hclk tree is unchanged.
 The scan ports are routed like the register bus and get its setup budgets, 500
 at ``scan_in`` and ``scan_en`` and 714 at ``scan_out``, with a minimum of 0,
 because the column's wiring to them carries the hold margin as for the stub
-outputs. They count against cclk and, with a second delay, against the lane
-clock of the mode, so a chain end is held to its own tree whichever tree it
-lies in. Outside ``shift`` the same budgets hold with ``scan_en`` at 0. At the
-top, outside ``shift``, the scan ports get 150 ps at the inputs and 364 ps at
-the outputs, which leaves each partition its own budget behind 350 ps of wire.
+outputs. Both chains of a partition begin and end in its lane tree, so
+``scan_in`` and ``scan_out`` count against the lane clock of the mode alone.
+``scan_en`` reaches both trees and counts against cclk and, with a second
+delay, against the lane clock. Outside ``shift`` the same budgets hold with
+``scan_en`` at 0. At the top, outside ``shift``, the scan ports get 150 ps at
+the inputs and 364 ps at the outputs, which leaves each partition its own
+budget behind 350 ps of wire.
 
 Port budgets for the sign-off
 -----------------------------

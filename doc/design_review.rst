@@ -205,7 +205,7 @@ sign-off. The status column is updated as those runs land.
      - The ``shift`` constraints leave ``scan_en`` free, so the functional
        paths between trees are checked for setup and hold on tclk.
      - sign-off timing in ``shift``, early sign-off check in CI
-     - the port's shift mode checks hold between its trees at their common edge and passes; the flat shift run misses that hold by up to 11.8 ps at FF (run ``flat_timing``): open
+     - passes (run ``release_1_3``). The port's shift mode checks hold between its trees at their common edge, and flat timing in shift has +1.2 ps of hold at FF, inside port 7
    * - 18
      - high
      - After an AHB time-out, the late acknowledge of the old request could

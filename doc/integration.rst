@@ -293,19 +293,19 @@ Resets
      - the lane domain of that port, as ``rst_lane_n`` does for all eight
      - every other port
    * - ``hresetn``
-     - the AHB slave and the hclk side of the register bridge
-     - everything on cclk and the word clocks
+     - the AHB slave and the accesses of the register bridge's hclk side
+     - the bridge's handshake with cclk, everything on cclk and the word clocks
 
 ``rst_core_n`` and ``rst_lane_n`` are asynchronous at the pins and pass reset
 synchronizers in each domain that they reset, so they act only while that
-domain's clock runs. Each must stay low for at least 12 ns. ``hresetn`` is
-released synchronously to hclk, and the first transfer after its release is
-taken.
+domain's clock runs. ``rst_core_n`` must stay low for at least 16 ns and
+``rst_lane_n`` for at least 12 ns. ``hresetn`` is released synchronously to
+hclk, and the first transfer after its release is taken.
 
 At power-up the rate muxes start in an unknown state, and they settle on
 ``lclk_full`` only once ``rst_core_n`` has cleared the rate bits. The lane
 domains then take their reset from the mux output. The shortest power-up
-reset, all three pins low together for 12 ns from an unknown state and
+reset, all three pins low together for 16 ns from an unknown state and
 released on one hclk edge, is simulated by the bench run ``resets``, with an
 access in the first cycle after it (which ends with ERROR and has no effect)
 and traffic afterwards. ``make check-power-up`` repeats that run from an
@@ -314,9 +314,9 @@ rate mux started in one of the slowest states and word clock phases that a
 search over all of them finds (run ``power_up_worst``). In the slowest start a
 mux gives its first full-rate edge only 10.50 ns after power-up, but passes
 half-rate edges before it, so every lane reset synchronizer sees at least four
-edges while ``rst_lane_n`` is low and the 12 ns reset is enough. From some
-start states both word clocks pass a mux at once for a few nanoseconds, and
-its output then carries phases far shorter than 445.5 ps while the resets are
+edges in the first 12 ns, well within the power-up reset. From some start
+states both word clocks pass a mux at once for a few nanoseconds, and its
+output then carries phases far shorter than 445.5 ps while the resets are
 still low. We therefore still recommend holding the resets well beyond the
 minimum and starting the block as the other bench runs do:
 
@@ -410,8 +410,8 @@ change from that edge on. A sector output, on the other hand, gives the chip
 those 400 ps begin only after the block's cclk insertion delay. The hand-off
 timing models carry it in their clock-to-output times from the ``cclk`` pin.
 ``bc0``, ``rst_core_n`` and ``rst_lane_n`` have no timing relation to any
-clock. ``bc0`` must be at least two cclk periods wide, and the resets low for
-at least 12 ns.
+clock. ``bc0`` must be at least two cclk periods wide, ``rst_core_n`` low for
+at least 16 ns and ``rst_lane_n`` for at least 12 ns.
 
 Power grid and bumps
 --------------------
@@ -556,12 +556,12 @@ The views come from the layouts that sign-off judged. From a clean checkout::
    make signoff
    make handoff
 
-``make signoff`` builds release 1.2: release 1.0's port, the rate mux ECO on
-it, and the top laid out anew on the changed port. It runs the sign-off
-command on the ECO's port and then on the top, and runs the own checks.
-Releases 1.0 and 1.1 build the same way from their own commits (README,
-section "Running"). ``make handoff`` then writes the views of those levels into
-``build/handoff/``, one folder a level (``ssr_port/`` and
+``make signoff`` builds release 1.4, with the port and the top laid out anew
+from the RTL on release 1.0's floorplan and release 1.1's rate mux ECO on the
+port. It runs the sign-off command on the ECO's port and then on the top, and
+runs the own checks. Earlier releases build the same way from their own
+commits (README, section "Running"). ``make handoff`` then writes the views of
+those levels into ``build/handoff/``, one folder a level (``ssr_port/`` and
 ``dalkey_ssr/``), with ``manifest.tsv`` (size and sha256 of every file) and
 ``sources.txt`` (the databases read and each sign-off run's verdict). It stops
 before writing anything unless each level's sign-off run judged the layout and

@@ -229,8 +229,8 @@ Port partition ports
 
 The port drives ``stub_valid`` and ``stub_word`` from registers on cclk, and
 the top takes every stub that is offered: there is no back pressure into the
-top. ``reg_sel`` may only rise when the previous access to the port has been
-acknowledged.
+top. ``reg_write``, ``reg_addr`` and ``reg_wdata`` are read only in the cycle
+of ``reg_sel``, and ``reg_sel`` may rise again from the cycle after ``reg_ack``.
 
 Lane frame
 ----------
@@ -258,8 +258,8 @@ most significant bit first.
      - check bits
 
 The check bits protect the 17 bits 23:7 of the header. Number these bits
-f[0] = bit 7 to f[16] = bit 23. Check bit i is the XOR of every f[k] with
-k mod 7 = i. For example, check bit 0 is f[0] ^ f[7] ^ f[14].
+f[0] = bit 7 to f[16] = bit 23. Check bit i, which is header bit i, is the XOR
+of every f[k] with k mod 7 = i. For example, check bit 0 is f[0] ^ f[7] ^ f[14].
 
 .. list-table:: Stub, 3 bytes, stub k in bytes 4+3k to 6+3k
    :header-rows: 1
@@ -390,10 +390,9 @@ TRUNC_COUNT.
 One packet per crossing and sector has 24 words on consecutive cycles. The
 words of sector 0 leave 13 to 36 cycles after cycle 0 of crossing X+9, and
 those of sector 1 17 to 40 cycles after it, so each stream idles for 4 cycles
-between packets. Words
-3p, 3p+1 and 3p+2 carry port p's six stubs in key order, two a word, the
-first in bits 63:32. Slots beyond the bin's stub count are null stubs.
-``sector<s>_slot`` is X mod 18 on every word of the packet, ``sector<s>_last``
+between packets. Words 3p+1 to 3p+3 carry port p's six stubs in key order, two
+a word, the first in bits 63:32. Slots beyond the bin's stub count are null
+stubs. ``sector<s>_slot`` is X mod 18 on every word of the packet, ``sector<s>_last``
 is 1 on word 24 only, and ``sector<s>_valid`` is 1 on the 24 words and 0
 between packets. Every packet of crossing X leaves before the packet of
 crossing X+1 starts. The two sectors' packets need not start in the same
@@ -402,8 +401,10 @@ cycle.
 Crossing counter and bc0
 ------------------------
 
-``bc0`` is synchronized into cclk. The cycle in which its rising edge is seen
-marks cycle 0 of crossing ORBIT_OFFSET (a register).
+``bc0`` is synchronized into cclk, and its rising edge marks cycle 0 of
+crossing ORBIT_OFFSET (a register). Cycle 0 begins at the cclk edge after the
+first one that samples ``bc0`` high, or an edge later if the first synchronizer
+stage resolves late.
 
 After ``rst_core_n`` the counter is not aligned: it runs from crossing 0, no
 stub is accepted (each is counted as late) and no packet is sent. The first
@@ -420,15 +421,22 @@ An alignment or re-alignment at crossing C has these effects, in order:
 
 1. a packet that has started (its bins closed at cycle 0 of crossing X+9,
    even if no word is out yet) is completed with the stubs already stored in
-   its bins, through word 24 and ``last``;
+   its bins, through word 24 and ``last``. A re-alignment seen in cycle 0 of
+   X+9 comes before that close, so the packet of X has not started and is not
+   sent;
 2. from the alignment until that packet's last bin has been read, every
-   incoming stub is dropped and counted as late;
+   incoming stub is dropped and counted as late. A stub that its port drives
+   32 or more cycles after that packet's close (cycle 0 of X+9), and 2 or more
+   cycles after cycle 0 of C, is judged by the new counter. Where there is no
+   packet to complete, as at the first alignment after ``rst_core_n``, only
+   the second bound applies;
 3. every bin is then emptied, and the stubs in it are discarded without
    being counted, as are those stored for the suppressed crossings;
 4. no packet is sent for the crossings C-9 to C (mod 3564). Stubs that reach
    the bins of those crossings after the flush are stored but never sent, and
-   are not counted. The first packet after the alignment is that of crossing
-   C+1.
+   are not counted, except that a ninth stub for such a bin is counted in
+   OVERFLOW_COUNT as in any other bin. The first packet after the alignment is
+   that of crossing C+1.
 
 The packets of both sectors of a started crossing are completed.
 
@@ -463,7 +471,7 @@ not listed below reads as zero and ignores writes.
      - ID
      - RO
      - 32'h5352_0001
-     -
+     - 31:0
    * - 16'h04
      - ORBIT_OFFSET
      - RW
@@ -545,12 +553,16 @@ not listed below reads as zero and ignores writes.
      - 15:0 stubs of lane l dropped at a full lane FIFO
 
 All counters are 16 bits wide and wrap. A write to a read-only register is
-ignored. A lane is idle when it is disabled and its pipeline and FIFO are
-empty. STATUS and DROP_COUNT are synchronized from the lane domain and lag it
-by a few cycles: an answer counts every drop made at least 5 cclk edges before
-``reg_ack`` (6 if a synchronizer stage resolves late), and may count later
-ones. A read within a few cycles of the start of a lane reset may return any
-value.
+ignored. Bits outside the listed fields read as 0 and ignore writes.
+Disabling a lane discards the stubs in its pipeline and FIFO, and a disabled
+lane is idle once both are empty.
+
+A port's STATUS and DROP_COUNT are synchronized from the lane and word clock
+domains, so an answer lags them. A STATUS answer shows every change made at
+least 3 cclk edges before ``reg_ack`` (4 if a synchronizer stage resolves
+late), and a DROP_COUNT answer counts every drop made at least 5 cclk edges
+before it (6 if a stage resolves late). Either may also show later changes. A
+read within a few cycles of the start of a lane reset may return any value.
 
 Resets
 ------
@@ -576,21 +588,37 @@ Resets
      - the lane domain of that port only, as ``rst_lane_n``
      - every other port
    * - ``hresetn``
-     - the AHB slave and the hclk side of the bridge
-     - everything on cclk and lclk
+     - the AHB slave and the accesses of the bridge's hclk side
+     - the bridge's handshake with the cclk side, everything on cclk and lclk
 
-``rst_core_n`` and ``rst_lane_n`` may be asserted and released at any time,
-and must stay low for at least 12 ns (three hclk periods), because the AHB
-slave sees the core reset through its own synchronizer;
-each is synchronized into every domain that it resets and acts after two or
-three cycles of that domain's clock. The asynchronous FIFO of a port is emptied
-when either of its sides is reset, and takes stubs again only when both sides
-are out of reset. ``hresetn`` is released synchronously to hclk, and the first
-transfer after its release is taken. From the first hclk edge that samples
-``hresetn`` low, ``hreadyout`` is 1 and ``hresp`` is 0. From the fourth cclk
-edge after ``rst_core_n`` falls until it has risen again and passed its
-synchronizer, every ``sector<s>_valid`` is 0. Outside a read's last cycle ``hrdata`` is 0, and ``sector<s>_data`` and
-``sector<s>_slot`` are 0 while ``sector<s>_valid`` is 0.
+``rst_core_n`` and ``rst_lane_n`` may be asserted and released at any time.
+Each is synchronized into every domain that it resets and acts after two or
+three cycles of that domain's clock. ``rst_lane_n`` must stay low for at least
+12 ns and ``rst_core_n`` for at least 16 ns. The hclk side of the register
+bridge sees the core reset through a synchronizer and drops a request in flight
+at the third hclk edge after ``rst_core_n`` falls, up to 12 ns later. The cclk
+side's request synchronizer is not reset and needs two more cclk periods to see
+the request fall, and the cclk side must still be in reset then, or it takes
+the request in its first cycle out of reset. That makes 13.8 ns, and the 16 ns
+leave room for a synchronizer stage that resolves late. The asynchronous FIFO
+of a port is emptied when either of its sides is reset, and takes stubs again only when
+both sides are out of reset. From the fourth cclk edge after ``rst_core_n``
+falls until it has risen again and passed its synchronizer, every
+``sector<s>_valid`` is 0, and ``sector<s>_data`` and ``sector<s>_slot`` are 0
+while ``sector<s>_valid`` is 0.
+
+``hresetn`` is released synchronously to hclk, and the first transfer after its
+release is taken. It acts at the first rising hclk edge that samples it low,
+and one such edge is enough. From that edge ``hreadyout`` is 1 and ``hresp`` is
+0 until a transfer is taken, and ``hrdata`` is 0 in every cycle but the last
+cycle of a read that ends with OKAY. ``hresetn`` ends the accesses of the
+bridge's hclk side, but the bridge's handshake with the cclk side goes on, so a
+write in flight when ``hresetn`` is asserted may or may not take effect. While
+the cclk side still holds an earlier access (its request raised or its
+acknowledge not yet fallen), the first access after ``hresetn`` waits behind
+it. That access ends with OKAY once the earlier handshake is done, or with
+ERROR at the time-out of 64 hclk cycles if it never is (with cclk stopped, for
+example).
 
 Rate switch
 -----------
@@ -624,8 +652,8 @@ with ERROR when:
   about 12 ns after ``rst_core_n`` rises): at once, with no effect;
 * the bridge has not completed it 64 hclk cycles after its first data-phase
   cycle (a stopped cclk): a write may still take effect later;
-* an earlier access has timed out and its acknowledge has not yet come back
-  and fallen again: at once, with no effect.
+* an earlier access has timed out since the last ``hresetn`` and its
+  acknowledge has not yet come back and fallen again: at once, with no effect.
 
 After a time-out the bridge keeps the old request raised until its acknowledge
 comes back, then lowers it and waits for the acknowledge to fall, so a late
@@ -657,8 +685,10 @@ Where requests meet
        yet idle
      - the write is ignored
    * - a rate write without the lane soft reset
-     - the mux switches, the port's lanes lose lock and their stubs during the
-       switch may be lost. Other ports are unaffected
+     - the port's aligners are cleared at the mux's switch, so its lanes lose
+       lock, and their stubs from the switch until each locks again on the new
+       rate, after three good frames, are lost. No stub is altered. Other ports
+       are unaffected
    * - ``bc0`` at the crossing boundary
      - within one cycle of cycle 0 of ORBIT_OFFSET it is on count; see above
        for the rest
