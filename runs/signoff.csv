@@ -42,16 +42,16 @@ ssr_port,synth_cells,20111
 ssr_port,timed_endpoints,51073
 ssr_port,wire_length_um,143172
 ssr_port_eco,bench_sector_stubs_per_crossing,48
-ssr_port_eco,cell_area_um2,4347.42
+ssr_port_eco,cell_area_um2,4393.68
 ssr_port_eco,core_area_um2,6873.13
 ssr_port_eco,die_area_um2,7072.93
-ssr_port_eco,excepted_endpoints,10900
+ssr_port_eco,excepted_endpoints,10901
 ssr_port_eco,exceptions,19
-ssr_port_eco,hold_slack_ns,0.007682
+ssr_port_eco,hold_slack_ns,0.004162
 ssr_port_eco,max_delays_ns,6.291
 ssr_port_eco,period_ns,0.891
-ssr_port_eco,power_mw,5.70644
-ssr_port_eco,setup_slack_ns,0.024046
-ssr_port_eco,synth_cells,20171
-ssr_port_eco,timed_endpoints,51523
-ssr_port_eco,wire_length_um,147658
+ssr_port_eco,power_mw,5.71947
+ssr_port_eco,setup_slack_ns,0.008329
+ssr_port_eco,synth_cells,20217
+ssr_port_eco,timed_endpoints,51530
+ssr_port_eco,wire_length_um,148450

@@ -30,11 +30,10 @@ JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-b
 # A level changed after routing keeps no stage databases, so it names PORT_FLOORPLAN_DB and PORT_PLACED_DB,
 # and its placed database, which has a rule that would build it, goes to make with -o.
 
-# Release 1.3: the port built anew from the RTL with its power recovery, on release 1.0's floorplan, with
+# Release 1.4: the port built anew from the RTL with its power recovery, on release 1.0's floorplan, with
 # release 1.1's rate mux ECO, and the top built anew on it. The port's checks run on the ECO's port, and
-# the RTL checks on the patched RTL. Releases 1.0 to 1.2 build from their own commits (README). Release
-# 1.3.1 adds the test-clock check to the RTL checks and builds the same layouts as release 1.3.
-RELEASE := 1.3.1
+# the RTL checks on the patched RTL. Earlier releases build from their own commits (README).
+RELEASE := 1.4
 PORT_CONFIG := signoff/ssr_port_eco.toml
 TOP_CONFIG := signoff/dalkey_ssr.toml
 LEVELS = PORT_WORK=$(ECO_PORT_WORK) PORT_SIGNOFF=$(BUILD)/signoff/ssr_port_eco \
