@@ -43,7 +43,8 @@ $(ECO_RTL)/patched: $(ECO)/rtl.sha
 
 # Port: the ECO on the routed database, then the flow's last stage, which extracts and writes the GDS
 $(ECO_PORT_WORK).sha: $(PORT_FINAL)/ssr_port.gds FORCE
-	$(call content_stamp,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc eco/rate_mux_eco.tcl $(ECO_CELLS))
+	$(call content_stamp,$(PORT_RESULTS)/6_final.odb $(PORT_RESULTS)/6_final.sdc eco/rate_mux_eco.tcl $(ECO_CELLS) \
+	  eco/lane_inputs.tcl)
 
 ECO_PORT_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/ssr_port/config.mk WORK_HOME=$(ECO_PORT_WORK) \
@@ -62,6 +63,10 @@ $(ECO_PORT_FINAL)/ssr_port.gds: $(ECO_PORT_WORK).sha
 	  $(PNR_RUN) eco/rate_mux_eco.tcl > $(ECO_PORT_WORK)/eco/eco.log 2>&1 \
 	  || { tail -20 $(ECO_PORT_WORK)/eco/eco.log; exit 1; }
 	grep "^ECO" $(ECO_PORT_WORK)/eco/eco.log
+	ECO_DB_IN=$(ECO_PORT_RESULTS)/5_route.odb ECO_DB_OUT=$(ECO_PORT_RESULTS)/5_route.odb \
+	  $(PNR_RUN) eco/lane_inputs.tcl > $(ECO_PORT_WORK)/eco/lane_inputs.log 2>&1 \
+	  || { tail -20 $(ECO_PORT_WORK)/eco/lane_inputs.log; exit 1; }
+	grep "^ECO done" $(ECO_PORT_WORK)/eco/lane_inputs.log
 	$(ECO_PORT_ORFS) finish > $(ECO_PORT_WORK)/eco/finish.log 2>&1 || { tail -20 $(ECO_PORT_WORK)/eco/finish.log; exit 1; }
 	cp $(ECO_PORT_RESULTS)/6_final.def $(@D)/ssr_port.def
 	cp $(ECO_PORT_RESULTS)/6_final.v $(@D)/ssr_port.v
