@@ -68,18 +68,23 @@ define handoff_level
 	    name=$(1)_$${mode}_$$corner; \
 	    $(PYTHON) scripts/signoff_sdc.py standalone constraints/$(1)_$$mode.sdc \
 	      $(4)/timing/$$mode/$$corner/effective.sdc "$(1), $$mode mode, as sign-off read it at $$corner" \
-	      $(HANDOFF)/$(1)/$$name.sdc || exit 1; \
+	      $(HANDOFF)/$(1)/$$name.sdc SIGNOFF_MODE=$$mode SIGNOFF_CORNER=$$corner \
+	      SIGNOFF_ROLE=$(call corner_role,$$corner) || exit 1; \
 	    $(call handoff_sdc_check,$(2),$(HANDOFF)/$(1)/$$name.sdc,$(call corner_libs,$${corner}) $(6),$(HANDOFF_WORK)/$${name},$(4)/timing/$$mode/$$corner/effective.sdc) \
 	      || exit 1; \
 	  done; \
 	done
 endef
 
-# Each standalone SDC, read back on the routed level, must give the constraints that sign-off read.
+# Each standalone SDC, read back on the routed level in a session without sign-off's variables, must give
+# the constraints that sign-off read, clock latencies included.
 # $(1) routed database, $(2) SDC, $(3) libraries, $(4) output name without its ending, $(5) sign-off's
-handoff_sdc_check = HANDOFF_DB=$(1) HANDOFF_SDC=$(2) HANDOFF_LIBS="$(3)" HANDOFF_WRITTEN=$(4)_written.sdc \
-  $(PNR_RUN) scripts/handoff_sdc.tcl > $(4)_written.log 2>&1 \
-  && $(PYTHON) scripts/signoff_sdc.py same $(4)_written.sdc $(5) > $(4)_same.txt 2>&1; \
+handoff_sdc_check = if HANDOFF_DB=$(1) HANDOFF_SDC=$(2) HANDOFF_LIBS="$(3)" HANDOFF_WRITTEN=$(4)_written.sdc \
+    $(PNR_RUN) scripts/handoff_sdc.tcl > $(4)_written.log 2>&1; then \
+    $(PYTHON) scripts/signoff_sdc.py same $(4)_written.sdc $(5); \
+  else \
+    echo "$(2) was not read back, see $(4)_written.log"; false; \
+  fi > $(4)_same.txt 2>&1; \
   status=$$?; cat $(4)_same.txt; [ $$status = 0 ]
 
 handoff-port: handoff-inputs
@@ -165,3 +170,20 @@ handoff-sdc-fails:
 	  > $(HANDOFF_WORK)/broken/dalkey_ssr_shift_FF.sdc
 	! cmp -s $(HANDOFF)/dalkey_ssr/dalkey_ssr_shift_FF.sdc $(HANDOFF_WORK)/broken/dalkey_ssr_shift_FF.sdc
 	$(call expect_failure,$(call handoff_sdc_check,$(TOP_RESULTS)/6_final.odb,$(HANDOFF_WORK)/broken/dalkey_ssr_shift_FF.sdc,$(call corner_libs,FF) $(SRAM_LIB) $(TOP_PORT)/ssr_port_FF.lib,$(HANDOFF_WORK)/broken/shift_FF,$(TOP_SIGNOFF)/timing/shift/FF/effective.sdc),differs from,$(HANDOFF_WORK)/broken/shift_FF_same.txt)
+
+# The same check must fail on the port's shift file at FF with the reads of SIGNOFF_ROLE put back as the
+# constraints have them. Read without sign-off's variables, that file gives tclk the slow lead. The target
+# reads the release's levels, as make handoff does.
+.PHONY: handoff-latency-fails handoff-latency-levels
+handoff-latency-fails:
+	$(MAKE) --no-print-directory handoff-latency-levels $(LEVELS)
+
+handoff-latency-levels:
+	mkdir -p $(HANDOFF_BROKEN)
+	sed -e '/^# The variables that sign-off set at this corner/,/^$$/d' \
+	  -e 's/\[dict exists \$$signoff_environment \([^]]*\)\]/[info exists ::env(\1)]/' \
+	  -e 's/\[dict get \$$signoff_environment \([^]]*\)\]/$$::env(\1)/' \
+	  $(HANDOFF)/ssr_port/ssr_port_shift_FF.sdc > $(HANDOFF_BROKEN)/ssr_port_shift_FF.sdc
+	grep -q 'info exists ::env(' $(HANDOFF_BROKEN)/ssr_port_shift_FF.sdc
+	! grep -q signoff_environment $(HANDOFF_BROKEN)/ssr_port_shift_FF.sdc
+	$(call expect_failure,$(call handoff_sdc_check,$(PORT_RESULTS)/6_final.odb,$(HANDOFF_BROKEN)/ssr_port_shift_FF.sdc,$(call corner_libs,FF),$(HANDOFF_BROKEN)/ssr_port_shift_FF,$(PORT_SIGNOFF)/timing/shift/FF/effective.sdc),differs from .* in .*set_clock_latency,$(HANDOFF_BROKEN)/ssr_port_shift_FF_same.txt)
