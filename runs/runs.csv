@@ -78,3 +78,4 @@ setup_paths,2026-12-21 18:11,b0e39f1,ssr_port_eco,signoff --only slack on releas
 setup_paths,2026-12-21 18:11,08c9d53,ssr_port,signoff --only slack on release 1.0's port (DEF 620235da; own output folder),18.3,,6.7,,,,"slack 51 of 51 items passed; setup SS full/half/shift +25.1 / +50.2 / +18.3 ps: half at the output stub_word[6] (worst register path +54.9), shift at the input scan_en; hold FF shift +6.7 at the input scan_in[0]; equal to the recorded figures"
 release_1_3_1,2026-12-21 20:49,bd17ef2,ssr_port,make signoff --release (fresh clone; layouts equal release_1_3),24.0,0.0,7.7,,0,4347.4,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; DEFs and netlist equal release 1.3's, GDS equal with the dates zeroed; report.json equal apart from times, folders and the GDS hash; 49 minutes for the whole make signoff"
 release_1_3_1,2026-12-21 20:49,bd17ef2,dalkey_ssr,make signoff --release (fresh clone; layouts equal release_1_3),58.9,0.0,7.0,,0,4874.1,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; make check-test-clock passes stopped low, stopped high and running (2 s), and check-test-clock-fails fails on both muxes' select input held at 0 (top survivor 23 and its hclk twin); every other own check passed"
+release_1_4_development,2026-12-22 07:47,3b92a26,ssr_port_eco,make signoff (development build; signoff --record after),8.3,0.0,4.2,,0,4393.7,"SIGNOFF FAIL on record alone (excepted_endpoints 10901 vs 10900), then recorded; flat timing full SS -2.5 ps at the lane inputs of ports 3 to 7"
