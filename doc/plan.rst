@@ -799,7 +799,7 @@ pins, and is used without a synchronizer so that the first transfer after its
 release is taken. What each reset does alone, and how the asynchronous FIFO
 behaves when one of its sides is reset, is specified in *DALKEY-SSR interface*,
 section "Resets". The bench run ``resets`` starts from the simulator's unknown
-state with the 12 ns power-up reset of all three pins together, then asserts
+state with the 16 ns power-up reset of all three pins together, then asserts
 each one alone in mid-traffic, and makes an access in the first cycle after
 every reset ends.
 

@@ -276,8 +276,8 @@ module four_state_tb;
     bit          error;
 
     // Resets fall before the first clock edge, so that no register has left its unknown start when they act.
-    // Both asynchronous ones stay low for at least 12 ns with the clocks running, and hresetn is released on
-    // a falling hclk edge.
+    // The asynchronous ones stay low with the clocks running for longer than the interface's minimum
+    // (16 ns for rst_core_n, 12 ns for rst_lane_n), and hresetn is released on a falling hclk edge.
     #0.1;
     rst_core_n = 0;
     rst_lane_n = 0;

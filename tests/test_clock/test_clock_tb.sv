@@ -517,8 +517,8 @@ module test_clock_tb;
     #0.5;
     wait (case_name != "");
 
-    // Resets low for six tclk cycles. The interface's 12 ns minimum is three hclk periods, and hclk is tclk
-    // here, so 30 ns would do.
+    // Resets low for six tclk cycles (60 ns), above the interface's minimum of 16 ns for rst_core_n and
+    // 12 ns for rst_lane_n.
     repeat (6) @(negedge tclk);
     if (hreadyout !== 1'b1 || hresp !== 1'b0 || hrdata !== 32'h0) begin
       fail($sformatf("hclk logic: with hresetn low, hreadyout %b, hresp %b, hrdata %h, expected 1, 0 and 0",
