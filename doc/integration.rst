@@ -603,10 +603,14 @@ cell by cell.
      - sign-off's own extraction, from the run that judged the layout
    * - ``LEVEL_MODE_CORNER.sdc``
      - the constraints of each mode as sign-off read them at each corner
-     - the committed constraints with the files they source written in and
+     - the committed constraints with the files they source written in,
        each mean-arrival reference replaced by the register that sign-off
-       took at that corner. Each is read back on its routed level and must
-       give sign-off's constraints again.
+       took at that corner, and the values of the sign-off's variables at
+       that corner (mode, corner and timing role) written in at the top, so
+       that each file holds its own corner's values, such as the tclk lead of
+       the port's shift mode. Each is read back on its routed level in a
+       session without those variables and must give sign-off's constraints
+       again, clock latencies included.
    * - ``dalkey_ssr/model_against_flat.rst``
      - the top's timing models against flat timing at the top's pins, each
        mode and corner

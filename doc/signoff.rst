@@ -126,9 +126,11 @@ none.
      - ``activity_cclk_tenth.sed`` (``check-power-window-activity-fails``)
    * - ``make check-drop-count`` (rtl-checks)
      - every DROP_COUNT answer is a count that the lane held at most 4 cclk
-       edges before it was read
+       edges before it was read, and the count wraps (a read at FF80 or above,
+       and a later one below 0080)
      - ``drop_flag_one_cycle.sed``, the change flag held one lane cycle
-       instead of four (``check-drop-count-fails``)
+       instead of four, and ``drop_count_saturates.sed``, a count that stops
+       at FFFF (``check-drop-count-fails``)
    * - ``make check-capture-gate`` (rtl-checks)
      - no capture edge outside a change, the core reset or ``scan_en``
        (below)
@@ -250,7 +252,12 @@ recovery (release 1.2)" and "Power and drop on the sustained workload (release
 hand-off's model comparison in their sections "Hand-off views" and "Reading
 the top's models". ``make handoff`` runs that comparison, and ``make
 handoff-compare-fails`` and ``make handoff-sdc-fails`` must fail on a model
-written without the derate and on a changed test-input budget.
+written without the derate and on a changed test-input budget. Each
+hand-off SDC is read back without the sign-off's variables and compared with
+the constraints that sign-off read, clock latencies included; ``make
+handoff-latency-fails`` must fail on the port's shift file at FF written as
+before release 1.4, which reads those variables and, without them, gives tclk
+the slow corner's lead.
 
 Power window
 ~~~~~~~~~~~~
@@ -467,6 +474,22 @@ column. From here on an RTL change needs a reason from a report, a review or a
 failing test. Release 1.3.1 (commit bd17ef2) changes no RTL and nothing that
 is laid out, and adds ``make check-test-clock`` to the RTL checks, so its
 layouts are release 1.3's (record ``release_1_3_1``).
+
+Release 1.4 changes the RTL of both levels for two faults that the bench's
+runs ``rate_switch`` and ``ahb_errors`` show on release 1.3.1 (record
+``release_1_4``). A port clears its aligners in the lane cycle after its
+synchronized rate select changes, so that no stub of a frame cut by a rate
+switch leaves with words taken on both clocks (commit 3b92a26). Under
+``hresetn`` the register bridge's hclk side keeps a raised request until the
+cclk side has answered it or the request has timed out, and holds the next
+access behind it, so that a late acknowledge or stale data can complete no
+later access (commit d00d045). The port's ECO also puts the last two hold
+buffers of each lane input chain on LVT of the same footprint
+(``eco/lane_inputs.tcl``, commit c4ccb59), because flat timing at SS missed
+the lane inputs of ports 3 to 7 by up to 2.5 ps on the port built anew. The
+hand-off SDC files carry the sign-off's variables of their corner (commit
+8b2f6f7). make therefore builds release 1.4's port and top, from the RTL, on
+the same floorplans. The bench's twelve runs take about 35 s together.
 
 Releases 1.0 to 1.2 stay signed off on commits 08c9d53, 2c01fd0 and b0e39f1
 (runs ``release_1_0``, ``release_1_1`` and ``release_1_2``) and build from
