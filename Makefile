@@ -389,3 +389,6 @@ include scripts/lane_clear.mk
 
 # Both clock roots of the top on tclk in test mode
 include scripts/test_clock.mk
+
+# Register bridge across hresetn, with cclk running, stopped and restarted
+include scripts/bridge_reset.mk

@@ -145,6 +145,12 @@ none.
        cclk and hclk stopped low, stopped high or running (below)
      - ``cclk_mux_select_held.sed`` and ``hclk_mux_select_held.sed``, one
        test mux's select input held at 0 (``check-test-clock-fails``)
+   * - ``make check-bridge-reset`` (rtl-checks)
+     - the first access after ``hresetn`` waits behind the cclk side or ends
+       with ERROR, never with OKAY while cclk stands still, and no access
+       returns another's data or reports a lost write as done (below)
+     - ``bridge_hresetn_to_idle.sed``, release 1.3.1's bridge under
+       ``hresetn`` (``check-bridge-reset-fails``)
    * - ``make check-four-state`` (layout-checks, in ``own-checks``)
      - no control or data output of the top is unknown once the resets have
        acted, on the RTL with four-state values
@@ -382,6 +388,32 @@ with an ERROR answer missing or cut short. With the clocks stopped low the
 changed root is tclk exactly, so that case passes on both changes. Each
 target takes about 2 s.
 
+Register bridge across hresetn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-bridge-reset`` runs the top's RTL in service mode with hclk at 4
+ns and cclk at 0.891 ns. In each round an access is started, ``hresetn`` is
+low for two hclk edges while it is in flight, and a new access starts in the
+first cycle after the release. With cclk running the new access must end
+with OKAY (12 rounds, four of them with ``hresetn`` low for one edge). With
+cclk stopped before the cclk side can have seen the old request (8 rounds),
+after its acknowledge has risen (4) or anywhere in the old access (6), it must
+end with ERROR. In 10 rounds cclk comes back within the new access, which may
+then end either way. The registers touched are read back after every round
+with cclk running. Every write carries a value that no other write gives, so
+a read that returns another access's data names that access, and a write
+reported done must be read back. The interface lets a write that ended ERROR
+at the time-out, or that ``hresetn`` cut off, take effect later (13 of 26 in
+the run did), and lets accesses end ERROR at once for a few cycles after cclk
+restarts while the old handshake ends (up to 9 hclk cycles in the run). The
+run takes about 2 s. ``make check-bridge-reset-fails`` puts back release
+1.3.1's ``hresetn`` branch, which sends the hclk side straight to idle with
+its request low, and must fail on an access that ends OKAY with cclk stopped
+after the old acknowledge has risen. Only the rounds with cclk stopped after
+the acknowledge catch that fault: with cclk running the cclk side ends the
+handshake within one hclk period, and with cclk stopped before the request
+is seen, dropping the request does no harm.
+
 Mutant survivors
 ----------------
 
@@ -488,8 +520,9 @@ buffers of each lane input chain on LVT of the same footprint
 (``eco/lane_inputs.tcl``, commit c4ccb59), because flat timing at SS missed
 the lane inputs of ports 3 to 7 by up to 2.5 ps on the port built anew. The
 hand-off SDC files carry the sign-off's variables of their corner (commit
-8b2f6f7). make therefore builds release 1.4's port and top, from the RTL, on
-the same floorplans. The bench's twelve runs take about 35 s together.
+8b2f6f7), and ``make check-bridge-reset`` joins the RTL checks. make
+therefore builds release 1.4's port and top, from the RTL, on the same
+floorplans. The bench's twelve runs take about 35 s together.
 
 Releases 1.0 to 1.2 stay signed off on commits 08c9d53, 2c01fd0 and b0e39f1
 (runs ``release_1_0``, ``release_1_1`` and ``release_1_2``) and build from
@@ -509,11 +542,11 @@ What the checks leave out
   the port's 84, 171 of the top's 855). Runs with seven more seeds on the port
   and three on the top of release 1.0 found no violation either, and together
   reached at least 64 of the port's windows and 302 of the top's (run
-  ``release_1_0``). No further seeds were run on release 1.3's layouts, and
-  the rest of the die is not checked.
+  ``release_1_0``). No further seeds were run on the layouts of releases 1.3
+  and 1.4, and the rest of the die is not checked.
 * The sign-off command hashes its inputs when a run ends, not when it reads
   them (``signoff/pending``, row ``signoff_input_hashes``, a 'tool:' row, seen
-  again on version 1.6d for release 1.3). The flat timing and the hand-off
+  again on version 1.6d for releases 1.3 and 1.4). The flat timing and the hand-off
   check the layout themselves.
 * The clock gates are shown to pass exactly the edges their registers and
   memories need by ``make check-memory-clocks``, ``make
@@ -537,8 +570,8 @@ What the checks leave out
   The bench's own checks do not notice a lane domain that missed its pin
   reset; only the checks of run ``power_up_worst`` do.
 * The lane clear and capture gate checks run on the RTL only, with one seed.
-* The rate-switch simulation with SDF finds 439.2 ps at SS for the steady
-  full-rate clock, where the timer finds 444.6 ps, because the SDF gives each
+* The rate-switch simulation with SDF finds 439.5 ps at SS for the steady
+  full-rate clock of release 1.4, where the timer finds 444.6 ps, because the SDF gives each
   arc one delay, taken at the worst input slew of the NAND gates of the rate
   mux, which their enable pins set. Record ``release_1_1`` shows the same for
   release 1.1's 439.6 ps.

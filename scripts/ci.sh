@@ -68,6 +68,11 @@ step lane-clear-broken-input make --no-print-directory check-lane-clear-fails TH
 step test-clock make --no-print-directory check-test-clock THREADS="$threads"
 step test-clock-broken-inputs make --no-print-directory check-test-clock-fails THREADS="$threads"
 
+# The register bridge across hresetn with cclk running, stopped and restarted, and with release 1.3.1's
+# hresetn branch
+step bridge-reset make --no-print-directory check-bridge-reset THREADS="$threads"
+step bridge-reset-broken-input make --no-print-directory check-bridge-reset-fails THREADS="$threads"
+
 # Port flow through placement with its checks, the floorplan check, and the
 # netlist of that flow against the RTL
 step port-flow make --no-print-directory ci-port-flow THREADS="$threads"
