@@ -654,19 +654,23 @@ cover.
 Open items
 ----------
 
-Release 1.3 (commit f3eed4b) is signed off at both levels by one ``make
+Release 1.4 (commit 2f2a7fb) is signed off at both levels by one ``make
 signoff`` with the release bars, and the hand-off views come from that run
-(run ``release_1_3``). Its port is built anew from changed RTL on release
-1.0's floorplan, with release 1.1's outline, rows, pins, pin order and supply
-pins, and its LEF equals release 1.2's byte for byte. Its Liberty views and
-GDS are new. The top is laid out anew on release 1.1's floorplan: the same
-die, rows, macro places, pins, pin order and supply wiring, so the chip's
-floorplan takes it unchanged. Both levels' timing models change with their
-new layouts. Releases 1.0 to 1.2 (commits 08c9d53, 2c01fd0 and b0e39f1) stay
-signed off. What stays open is listed in ``signoff/pending`` and in the
-README, section "Open items", and the limits of the checks in *DALKEY-SSR
-sign-off and own checks*, section "What the checks leave out". Of those, these
-matter for the chip:
+(run ``release_1_4``). It mends the rate switch without the soft reset and the
+bridge's handshake across ``hresetn`` (sections "Resets" and "Where requests
+meet" of *DALKEY-SSR interface*), so both levels are laid out anew from their
+RTL on the floorplans of release 1.3: the port on release 1.0's floorplan,
+with release 1.1's outline, rows, pins, pin order and supply pins, and the top
+on release 1.1's floorplan, with the same die, rows, macro places, pins, pin
+order and supply wiring, so the chip's floorplan takes both unchanged. The
+port's LEF equals release 1.2's byte for byte and the top's release 1.1's.
+Liberty views, GDS, netlists, parasitics and the top's timing models are new
+with the new layouts, and the port's shift SDC files now hold each corner's
+own tclk lead. Releases 1.0 to 1.3.1 (commits 08c9d53, 2c01fd0, b0e39f1,
+f3eed4b and bd17ef2) stay signed off. What stays open is listed in
+``signoff/pending`` and in the README, section "Open items", and the limits of
+the checks in *DALKEY-SSR sign-off and own checks*, section "What the checks
+leave out". Of those, these matter for the chip:
 
 * The power and drop figures of releases 1.0 to 1.2 were counted over the
   whole workload run with the word clocks stopped for most of it, and are
@@ -676,7 +680,7 @@ matter for the chip:
   444.6 ps at SS, 445.3 ps at TT and 445.1 ps at FF, within 0.9 ps of half a
   period (445.5 ps), in either state of tclk (444.8, 445.4 and 445.1 ps in
   releases 1.1 and 1.2). In release 1.0 it was 426.2 ps at SS. The lane flops
-  ask at most 92.2 ps of pulse width at SS in release 1.3, so their own
+  ask at most 93.8 ps of pulse width at SS in release 1.4, so their own
   checks hold with margin, but the specification's bound is not met exactly
   on the routed design, and any duty-cycle error of the word clock at the
   block's pin adds to these figures (``signoff/pending`` row
@@ -684,14 +688,13 @@ matter for the chip:
 * From some power-up states a port's rate mux passes both word clocks for a
   few nanoseconds during the reset (run ``power_up_worst``); section "Resets"
   recommends holding the resets beyond the minimum for that reason.
-* Flat timing, with the ports' netlists inside the top, gives +17.9 ps of
-  setup at SS and +1.2 ps of hold at FF in shift mode, on a path inside port
-  7 between its cclk and lane trees, which both carry tclk in shift mode. The
-  top's sign-off times the ports by their Liberty views, which carry no
-  derate, and does not see paths inside a port; only flat timing does.
-* The top's static drop is 1.30% on the full-load phase, 1.03% in release 1.2,
-  at one level-4 clock buffer at the column's west edge (x 261.3, y 85.1 um),
-  within the top's 2.75% (record ``power_window_release_1_3``).
+* Flat timing, with the ports' netlists inside the top, gives +25.1 ps of
+  setup at SS and +8.8 ps of hold at FF in every mode. The top's sign-off
+  times the ports by their Liberty views, which carry no derate, and does not
+  see paths inside a port; only flat timing does.
+* The top's static drop is 1.13% on the full-load phase (1.30% in release
+  1.3, 1.03% in release 1.2), at a buffer near the column's west edge (x
+  261.4, y 57.8 um), within the top's 2.75% (record ``release_1_4``).
 * All three corners use one extraction, as the kit gives one set of RC rules.
 
 The block's power at the chip depends on the traffic: the SRAMs' clocks run

@@ -74,8 +74,8 @@ run. ``SIGNOFF_FLAGS`` goes to both sign-off runs: ``--record`` writes their
 figures to ``runs/signoff.csv``, which the ``record`` check of a later run
 compares, and ``--release`` applies the release bars, under which an open item
 fails. A release is signed off by one uninterrupted run with the release bars
-from a fresh clone in an empty build folder; it took 49 minutes on 15 cores
-in run ``release_1_3_1``. Both levels' runs must show ``PASS lock``. The command
+from a fresh clone in an empty build folder; it took 39 minutes on 15 cores
+in run ``release_1_4``. Both levels' runs must show ``PASS lock``. The command
 finds the locked originals of the limits only next to a checkout in the
 machine's work folder, and from a clone elsewhere it reports that check as not
 applicable (record ``release_1_3_1``).

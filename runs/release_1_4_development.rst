@@ -74,3 +74,6 @@ No sign-off has run on the bridge's final form with the lane-input ECO, no
 release run has been made, and ``make handoff`` has not run with the new
 constraint writer (commit 8b2f6f7) or its broken input ``make
 handoff-latency-fails``.
+
+The development build of commit 1d7f7cd, the hand-off on it and the release
+run are in record ``release_1_4``.

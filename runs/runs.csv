@@ -79,3 +79,7 @@ setup_paths,2026-12-21 18:11,08c9d53,ssr_port,signoff --only slack on release 1.
 release_1_3_1,2026-12-21 20:49,bd17ef2,ssr_port,make signoff --release (fresh clone; layouts equal release_1_3),24.0,0.0,7.7,,0,4347.4,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; DEFs and netlist equal release 1.3's, GDS equal with the dates zeroed; report.json equal apart from times, folders and the GDS hash; 49 minutes for the whole make signoff"
 release_1_3_1,2026-12-21 20:49,bd17ef2,dalkey_ssr,make signoff --release (fresh clone; layouts equal release_1_3),58.9,0.0,7.0,,0,4874.1,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; make check-test-clock passes stopped low, stopped high and running (2 s), and check-test-clock-fails fails on both muxes' select input held at 0 (top survivor 23 and its hclk twin); every other own check passed"
 release_1_4_development,2026-12-22 07:47,3b92a26,ssr_port_eco,make signoff (development build; signoff --record after),8.3,0.0,4.2,,0,4393.7,"SIGNOFF FAIL on record alone (excepted_endpoints 10901 vs 10900), then recorded; flat timing full SS -2.5 ps at the lane inputs of ports 3 to 7"
+release_1_4_development,2026-12-22 16:16,1d7f7cd,ssr_port_eco,make signoff (development build with the lane-input ECO and the bridge's final form),25.6,0.0,4.2,,0,4393.7,"SIGNOFF PASS 29 checks with record 16 of 16; hold +7.3 full and half at reg_wdata[1], +4.2 shift at scan_in[0]; make handoff and its three broken inputs as expected"
+release_1_4_development,2026-12-22 16:16,1d7f7cd,dalkey_ssr,make signoff (development build with the lane-input ECO and the bridge's final form),72.4,0.0,8.8,,0,4914.5,"SIGNOFF PASS 31 checks with rtl 7 of 7 and record 16 of 16; flat timing passes, setup +25.1 ps at full SS, hold +8.8 ps at FF in every mode; every own check passed"
+release_1_4,2026-12-22 17:31,2f2a7fb,ssr_port_eco,make signoff --release (fresh clone; layouts equal the development build of 1d7f7cd),25.6,0.0,4.2,,0,4393.7,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; 5.720 mW, drop 0.170%, setup +25.6 / +57.0 / +38.0 ps; 39 minutes for the whole make signoff"
+release_1_4,2026-12-22 17:31,2f2a7fb,dalkey_ssr,make signoff --release (fresh clone; layouts equal the development build of 1d7f7cd),72.4,0.0,8.8,,0,4914.5,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; 86.445 mW, drop 1.127%, setup +72.4 / +113.0 / +189.3 ps; make check-bridge-reset and every other own check passed; make handoff wrote 50 files, the port's shift SDCs with each corner's tclk lead, and handoff-latency-fails failed as expected"
