@@ -33,8 +33,8 @@ diff -ruN a/rtl/ssr_rate_mux.sv b/rtl/ssr_rate_mux.sv
  module ssr_rate_mux (
    input  logic lclk_full,
    input  logic lclk_half,
-@@ -56,29 +58,29 @@
-   end
+@@ -65,29 +67,29 @@
+   assign half_saw_full = full_on_seen;
  
    // Clock cells
 -  logic gated_full;

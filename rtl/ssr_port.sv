@@ -39,7 +39,7 @@ module ssr_port #(
 
   // Register block signals
   logic [8:0]       lane_enable;
-  logic             rate_half;
+  logic             mux_half;
   logic             lane_soft_reset;
   logic [11:0]      sector_boundary;
   logic [8:0][11:0] phi0;
@@ -52,19 +52,23 @@ module ssr_port #(
   logic [8:0]       drop_changed;
   logic             mux_on_full;
   logic             mux_on_half;
+  logic             mux_full_saw_half;
+  logic             mux_half_saw_full;
 
   // Lane clock
   logic lclk;
 
   ssr_rate_mux u_rate_mux (
-    .lclk_full (lclk_full),
-    .lclk_half (lclk_half),
-    .tclk      (tclk),
-    .test_mode (test_mode),
-    .rate_half (rate_half),
-    .lclk      (lclk),
-    .on_full   (mux_on_full),
-    .on_half   (mux_on_half)
+    .lclk_full     (lclk_full),
+    .lclk_half     (lclk_half),
+    .tclk          (tclk),
+    .test_mode     (test_mode),
+    .rate_half     (mux_half),
+    .lclk          (lclk),
+    .on_full       (mux_on_full),
+    .on_half       (mux_on_half),
+    .full_saw_half (mux_full_saw_half),
+    .half_saw_full (mux_half_saw_full)
   );
 
   // Core reset
@@ -108,7 +112,7 @@ module ssr_port #(
 
   ssr_sync u_sync_rate (
     .clk (lclk),
-    .d   (rate_half),
+    .d   (mux_half),
     .q   (rate_half_seen)
   );
 
@@ -242,29 +246,31 @@ module ssr_port #(
 
   // Registers
   ssr_port_regs u_regs (
-    .clk             (cclk),
-    .reset           (core_reset),
-    .scan_en         (scan_en),
-    .reg_sel         (reg_sel),
-    .reg_write       (reg_write),
-    .reg_addr        (reg_addr),
-    .reg_wdata       (reg_wdata),
-    .reg_ack         (reg_ack),
-    .reg_rdata       (reg_rdata),
-    .lane_enable     (lane_enable),
-    .rate_half       (rate_half),
-    .lane_soft_reset (lane_soft_reset),
-    .sector_boundary (sector_boundary),
-    .phi0            (phi0),
-    .pitch           (pitch),
-    .z0              (z0),
-    .r0              (r0),
-    .lane_locked     (lane_locked),
-    .lane_idle       (lane_idle),
-    .mux_on_full     (mux_on_full),
-    .mux_on_half     (mux_on_half),
-    .drop_gray       (drop_gray),
-    .drop_changed    (drop_changed)
+    .clk               (cclk),
+    .reset             (core_reset),
+    .scan_en           (scan_en),
+    .reg_sel           (reg_sel),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .lane_enable       (lane_enable),
+    .mux_half          (mux_half),
+    .lane_soft_reset   (lane_soft_reset),
+    .sector_boundary   (sector_boundary),
+    .phi0              (phi0),
+    .pitch             (pitch),
+    .z0                (z0),
+    .r0                (r0),
+    .lane_locked       (lane_locked),
+    .lane_idle         (lane_idle),
+    .mux_on_full       (mux_on_full),
+    .mux_on_half       (mux_on_half),
+    .mux_full_saw_half (mux_full_saw_half),
+    .mux_half_saw_full (mux_half_saw_full),
+    .drop_gray         (drop_gray),
+    .drop_changed      (drop_changed)
   );
 
 endmodule

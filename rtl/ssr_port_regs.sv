@@ -2,7 +2,9 @@
 // the answer leaves from registers, two cycles after reg_sel. Writes to the
 // module constants and the sector boundary are ignored while a lane that
 // reads them is enabled or not yet idle, because the lane clock reads these
-// registers without a synchronizer.
+// registers without a synchronizer. The rate mux's select follows the
+// CONTROL rate bit only while the mux has settled on its present select, so a
+// rate write during a switch takes effect once that switch is over.
 module ssr_port_regs (
   input  logic             clk,
   input  logic             reset,
@@ -18,7 +20,7 @@ module ssr_port_regs (
 
   // Controls
   output logic [8:0]       lane_enable,
-  output logic             rate_half,
+  output logic             mux_half,
   output logic             lane_soft_reset,
   output logic [11:0]      sector_boundary,
   output logic [8:0][11:0] phi0,
@@ -31,6 +33,8 @@ module ssr_port_regs (
   input  logic [8:0]       lane_idle,
   input  logic             mux_on_full,
   input  logic             mux_on_half,
+  input  logic             mux_full_saw_half,
+  input  logic             mux_half_saw_full,
   input  logic [8:0][15:0] drop_gray,
   input  logic [8:0]       drop_changed
 );
@@ -46,6 +50,8 @@ module ssr_port_regs (
   logic [8:0]       idle_seen;
   logic             on_full_seen;
   logic             on_half_seen;
+  logic             full_saw_half_seen;
+  logic             half_saw_full_seen;
   logic [8:0][15:0] drop_gray_seen;
 
   ssr_sync #(
@@ -74,6 +80,20 @@ module ssr_port_regs (
     .clk (clk),
     .d   (mux_on_half),
     .q   (on_half_seen)
+  );
+
+  // Each side's view of the other side's enable, from the mux's own
+  // synchronizers
+  ssr_sync u_sync_full_saw_half (
+    .clk (clk),
+    .d   (mux_full_saw_half),
+    .q   (full_saw_half_seen)
+  );
+
+  ssr_sync u_sync_half_saw_full (
+    .clk (clk),
+    .d   (mux_half_saw_full),
+    .q   (half_saw_full_seen)
   );
 
   // Drop counts. Only each lane's change flag is synchronized; the Gray
@@ -131,6 +151,8 @@ module ssr_port_regs (
   assign all_lanes_quiet = (lane_enable == '0) & (idle_seen == '1);
 
   // Control registers
+  logic rate_half;
+
   always_ff @(posedge clk) begin
     if (reset) begin
       lane_enable <= '0;
@@ -148,6 +170,31 @@ module ssr_port_regs (
       if (addr_q == ADDR_SECTOR_BOUNDARY && all_lanes_quiet) begin
         sector_boundary <= wdata_q[11:0];
       end
+    end
+  end
+
+  // Rate mux select. The mux has settled on a clock once its enable is on,
+  // the other enable is off, and the side that is off sees the enable on and
+  // the side that is on sees the other enable off. Only then may the select
+  // change: each side still sees the other's last enable, so the side that
+  // must switch on next waits for the other side's enable to fall. A select
+  // that changed during a switch could meet a side that had not yet seen the
+  // other enable rise, and both would switch on. The core reset clears the
+  // select at once, as the power-up reset needs it; the mux, which has no
+  // reset of its own, may then still be switching.
+  logic settled_full;
+  logic settled_half;
+  logic rate_next;
+
+  assign settled_full = ~mux_half & on_full_seen & ~on_half_seen & half_saw_full_seen & ~full_saw_half_seen;
+  assign settled_half = mux_half & on_half_seen & ~on_full_seen & full_saw_half_seen & ~half_saw_full_seen;
+  assign rate_next = (write_strobe & (addr_q == ADDR_CONTROL)) ? wdata_q[0] : rate_half;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mux_half <= 1'b0;
+    end else if (settled_full | settled_half) begin
+      mux_half <= rate_next;
     end
   end
 

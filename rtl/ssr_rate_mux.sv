@@ -12,7 +12,9 @@ module ssr_rate_mux (
   input  logic rate_half,
   output logic lclk,
   output logic on_full,
-  output logic on_half
+  output logic on_half,
+  output logic full_saw_half,
+  output logic half_saw_full
 );
 
   // Full-rate side
@@ -35,6 +37,11 @@ module ssr_rate_mux (
     on_full <= ~half_selected_full & ~half_on_seen;
   end
 
+  // The select's source holds the select until both sides' views agree with
+  // the enables. A select that reversed during a switch could meet the two
+  // sides with different selects and stale views, and both would enable.
+  assign full_saw_half = half_on_seen;
+
   // Half-rate side
   logic half_selected_half;
   logic full_on_seen;
@@ -54,6 +61,8 @@ module ssr_rate_mux (
   always_ff @(negedge lclk_half) begin
     on_half <= half_selected_half & ~full_on_seen;
   end
+
+  assign half_saw_full = full_on_seen;
 
   // Clock cells
   logic gated_full;

@@ -1,4 +1,4 @@
-# Port partition: modes, budgets, crossings and structure, shared by release 1.0 and its ECO
+# Port partition: modes, budgets, crossings and structure, shared by the port's configurations with and without the ECO
 [[mode]]
 name = "full"
 sdc = ["constraints/ssr_port_full.sdc"]
@@ -66,8 +66,8 @@ reason = "a lane's Gray drop count is copied only on edges that its capture gate
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["g_lane[*].u_aligner.locked", "g_lane[*].u_fifo.drop_changed", "g_lane[*].u_fifo.idle", "lane_reset", "u_async_fifo.read_gray", "u_async_fifo.write_gray", "u_rate_mux.on_full", "u_rate_mux.on_half", "u_regs.lane_enable", "u_regs.lane_soft_reset", "u_regs.rate_half"]
-reason = "lane status, the drop counts' change flags, the FIFO's Gray pointers, the lane reset, the mux enables, and the lane enables, soft reset and rate select each cross in a two-stage synchronizer"
+from = ["g_lane[*].u_aligner.locked", "g_lane[*].u_fifo.drop_changed", "g_lane[*].u_fifo.idle", "lane_reset", "u_async_fifo.read_gray", "u_async_fifo.write_gray", "u_rate_mux.on_full", "u_rate_mux.on_half", "u_rate_mux.u_sync_full_on.sync_stage2", "u_rate_mux.u_sync_half_on.sync_stage2", "u_regs.lane_enable", "u_regs.lane_soft_reset", "u_regs.mux_half"]
+reason = "lane status, the drop counts' change flags, the FIFO's Gray pointers, the lane reset, the mux enables and each mux side's view of the other enable, and the lane enables, soft reset and mux select each cross in a two-stage synchronizer"
 
 [[crossing]]
 scheme = "reset"

@@ -11,9 +11,9 @@ module power_up_worst_tb;
   // Start of each port
   // Mux bits, from bit 0: full side's rate synchronizer (two stages), its synchronizer of on_half (two
   // stages), on_full, then the half side's likewise and on_half. RATE_CLEARED_AT is the cclk edge on which
-  // the core reset clears the rate bit (0: the bit starts at 0). Ports 0 and 1 hold the latest first
-  // full-rate edge and the latest first edge of the search, ports 2 to 7 steady half rate, all ones, all
-  // zeros and steady full rate at the same two phases.
+  // the core reset clears the rate bit and the mux select (0: both start at 0). Ports 0 and 1 hold the
+  // latest first full-rate edge and the latest first edge of the search, ports 2 to 7 steady half rate, all
+  // ones, all zeros and steady full rate at the same two phases.
   localparam int FULL_OFFSET_PS [PORTS] = '{249, 250, 249, 250, 249, 249, 250, 249};
   localparam int HALF_OFFSET_PS [PORTS] = '{695, 1781, 695, 1781, 695, 695, 1781, 695};
   localparam logic [9:0] MUX_START [PORTS] = '{
@@ -86,6 +86,7 @@ module power_up_worst_tb;
         force bench.dut.u_port``n``.u_rate_mux.u_sync_full_on.sync_stage2 = MUX_START[n][8]; \
         force bench.dut.u_port``n``.u_rate_mux.on_half = MUX_START[n][9]; \
         force bench.dut.u_port``n``.u_regs.rate_half = RATE_CLEARED_AT[n] > 0; \
+        force bench.dut.u_port``n``.u_regs.mux_half = RATE_CLEARED_AT[n] > 0; \
         force bench.dut.u_port``n``.core_reset = RATE_CLEARED_AT[n] == 1; \
         force bench.dut.u_port``n``.u_reset_core.sync_stage2 = RATE_CLEARED_AT[n] >= 3; \
         force bench.dut.u_port``n``.u_reset_core.sync_stage1 = RATE_CLEARED_AT[n] >= 4; \
@@ -106,6 +107,7 @@ module power_up_worst_tb;
         release bench.dut.u_port``n``.u_rate_mux.u_sync_full_on.sync_stage2; \
         release bench.dut.u_port``n``.u_rate_mux.on_half; \
         release bench.dut.u_port``n``.u_regs.rate_half; \
+        release bench.dut.u_port``n``.u_regs.mux_half; \
         release bench.dut.u_port``n``.core_reset; \
         release bench.dut.u_port``n``.u_reset_core.sync_stage2; \
         release bench.dut.u_port``n``.u_reset_core.sync_stage1; \
@@ -126,6 +128,7 @@ module power_up_worst_tb;
                           bench.dut.u_port``n``.u_rate_mux.u_sync_select_full.sync_stage2, \
                           bench.dut.u_port``n``.u_rate_mux.u_sync_select_full.sync_stage1} === MUX_START[n] \
                          && bench.dut.u_port``n``.u_regs.rate_half === (RATE_CLEARED_AT[n] > 0) \
+                         && bench.dut.u_port``n``.u_regs.mux_half === (RATE_CLEARED_AT[n] > 0) \
                          && bench.dut.u_port``n``.u_reset_lane.sync_stage2 === 1'b1; \
       end \
     end \
