@@ -1,4 +1,4 @@
-# Top level, release 1.3: built from the RTL with the memories' clock gates, on release 1.3's port
+# Top level, release 1.5: built anew from the RTL with the memories' clock gates, on release 1.5's port
 include = ["signoff/dalkey_ssr.limits.toml", "signoff/dalkey_ssr_bumps.toml", "signoff/dalkey_ssr_checks.toml"]
 design = "designs/dalkey_ssr_eco.json"
 patience = 4
@@ -17,11 +17,11 @@ gds = "build/flow/dalkey_ssr/port/ssr_port.gds"
 lib = { slow = "build/flow/dalkey_ssr/port/ssr_port_SS.lib", typical = "build/flow/dalkey_ssr/port/ssr_port_TT.lib", fast = "build/flow/dalkey_ssr/port/ssr_port_FF.lib" }
 report = "build/signoff/ssr_port_eco/report.json"
 
-# The chip's floorplan takes release 1.3 as it took releases 1.1 and 1.2: same die, rows, pins and pin order
+# The chip's floorplan takes release 1.5 as it took releases 1.1 to 1.4: same die, rows, pins and pin order
 [frozen]
 start = "signoff/frozen/dalkey_ssr_release_1_1.def"
 keep = ["placement", "pins", "pin_order", "outline"]
-reason = "releases 1.2 and 1.3 are laid out anew on release 1.1's floorplan; the start is the die, rows, macros and pins of release 1.1's routed top, which scripts/frame_def.py cut from it"
+reason = "releases 1.2 to 1.5 are laid out anew on release 1.1's floorplan; the start is the die, rows, macros and pins of release 1.1's routed top, which scripts/frame_def.py cut from it"
 
 # The sustained workload: every word clock and cclk at its rate and every lane at three stubs a crossing
 # (section "Power and drop on the sustained workload (release 1.3)" of the design plan). Each SRAM draws

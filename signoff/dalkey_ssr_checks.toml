@@ -1,4 +1,4 @@
-# Top level: modes, macros, crossings and budgets, shared by release 1.0 and its ECO
+# Top level: modes, macros, crossings and budgets, shared by the top's configurations
 [[mode]]
 name = "full"
 sdc = ["constraints/dalkey_ssr_full.sdc"]
