@@ -392,3 +392,6 @@ include scripts/test_clock.mk
 
 # Register bridge across hresetn, with cclk running, stopped and restarted
 include scripts/bridge_reset.mk
+
+# Rate writes that turn a port's rate back while its mux switches, in simulation and by proof
+include scripts/rate_reversal.mk

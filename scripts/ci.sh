@@ -73,6 +73,11 @@ step test-clock-broken-inputs make --no-print-directory check-test-clock-fails T
 step bridge-reset make --no-print-directory check-bridge-reset THREADS="$threads"
 step bridge-reset-broken-input make --no-print-directory check-bridge-reset-fails THREADS="$threads"
 
+# Rate writes that turn a port's rate back while its mux switches, and with release 1.4's select, which
+# follows every write at once
+step rate-reversal make --no-print-directory check-rate-reversal THREADS="$threads"
+step rate-reversal-broken-input make --no-print-directory check-rate-reversal-fails THREADS="$threads"
+
 # Port flow through placement with its checks, the floorplan check, and the
 # netlist of that flow against the RTL
 step port-flow make --no-print-directory ci-port-flow THREADS="$threads"

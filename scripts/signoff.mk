@@ -18,7 +18,8 @@ RTL_CHECKS := check-four-state-fails check-power-up-fails check-power-up-worst-f
   check-memory-clocks check-memory-clocks-fails check-register-gates check-register-gates-fails \
   check-power-window check-power-window-fails check-drop-count check-drop-count-fails \
   check-capture-gate check-capture-gate-fails check-lane-clear check-lane-clear-fails \
-  check-test-clock check-test-clock-fails check-bridge-reset check-bridge-reset-fails
+  check-test-clock check-test-clock-fails check-bridge-reset check-bridge-reset-fails \
+  check-rate-reversal check-rate-reversal-fails check-rate-select-proof
 LAYOUT_CHECKS := own-checks check-floorplan check-floorplan-top check-port-rows check-port-rows-fails check-bumps check-gds-merge check-gds-merge-fails \
   check-scan-shift-port check-scan-shift-top rate-switch hold-buffers
 JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-breakdown-fails \
