@@ -129,7 +129,7 @@ module answer_gate_tb;
     .reg_ack         (port_ack[0]),
     .reg_rdata       (port_rdata[0]),
     .lane_enable     (),
-    .rate_half       (),
+    .mux_half        (),
     .lane_soft_reset (),
     .sector_boundary (),
     .phi0            (),
@@ -140,6 +140,8 @@ module answer_gate_tb;
     .lane_idle       (lane_idle),
     .mux_on_full     (mux_on_full),
     .mux_on_half     (mux_on_half),
+    .mux_full_saw_half (mux_on_half),
+    .mux_half_saw_full (mux_on_full),
     .drop_gray       (drop_gray)
   );
 
