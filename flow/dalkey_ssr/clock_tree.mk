@@ -11,6 +11,10 @@ export CLOCK_TREE_MAX_SKEW = 40
 export CLOCK_TREE_MAX_SLEW = 70
 export CLOCK_TREE_SLEW_MARGIN = 10
 export CLOCK_TREE_SLEW_AIM = $(shell expr $(CLOCK_TREE_MAX_SLEW) - $(CLOCK_TREE_SLEW_MARGIN))
+# Nets of the largest buffer, the clock mux and the gates are repaired down to 6 ps under the limit, the most
+# that the placement estimate ran under the routed slew on a leaf-level net. A leaf-level net of the largest
+# buffer estimated at 67.4 ps came to 70.5 ps at SS after routing.
+export CLOCK_TREE_LARGE_SLEW = $(shell expr $(CLOCK_TREE_MAX_SLEW) - 6)
 export MEMORY_MASTER = fakeregfile_128x64
 export MEMORY_CLOCK_PINS = rclk wclk
 # Each memory clock pin has a clock gate of its own (the RTL's bin memory): the gate stands in for the pin

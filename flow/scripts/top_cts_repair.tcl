@@ -187,9 +187,9 @@ foreach pass { first second } {
 # The tree builder judges its nets by a wire estimate of its own, and the feeds come after it. Its long
 # upper wires came to 76 to 93 ps after routing where it had seen them within its aim. Each net of cclk's
 # tree over its bound by the placement estimate is mended, a few rounds at most. The bound is the aim for
-# nets of the smaller tree buffers and the limit for those of the largest, the clock mux and the gates:
-# the estimate ran up to 6 ps under the routed slew on the leaves and 10 to 40% over it on the long upper
-# wires. A smaller buffer is made larger; the largest shares its loads with a copy of itself beside it,
+# nets of the smaller tree buffers and 6 ps under the limit for those of the largest, the clock mux and the
+# gates: the estimate ran up to 6 ps under the routed slew on the leaves and 10 to 40% over it on the long
+# upper wires. A smaller buffer is made larger; the largest shares its loads with a copy of itself beside it,
 # split across the wider side of their spread, which keeps the branch's delay; another driver gets a
 # buffer beside it; a single far load gets a buffer half way.
 proc share_loads { inst net name } {
@@ -230,7 +230,7 @@ proc repair_clock_slews { root } {
     foreach row [clock_tree_slews $root] {
       set master [[[driver_iterm [lindex $row 0]] getInst] getMaster]
       set bound [expr { [lsearch -exact [lrange $sizes 1 end] [$master getName]] >= 0 \
-        ? $::env(CLOCK_TREE_SLEW_AIM) : $::env(CLOCK_TREE_MAX_SLEW) }]
+        ? $::env(CLOCK_TREE_SLEW_AIM) : $::env(CLOCK_TREE_LARGE_SLEW) }]
       if { [lindex $row 1] > $bound } {
         lappend over $row
       }
