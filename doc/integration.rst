@@ -556,9 +556,9 @@ The views come from the layouts that sign-off judged. From a clean checkout::
    make signoff
    make handoff
 
-``make signoff`` builds release 1.4, with the port and the top laid out anew
-from the RTL on release 1.0's floorplan and release 1.1's rate mux ECO on the
-port. It runs the sign-off command on the ECO's port and then on the top, and
+``make signoff`` builds release 1.5, with the port and the top laid out anew
+from the RTL on release 1.0's floorplan and release 1.1's rate mux ECO and
+release 1.4's lane-input ECO on the port. It runs the sign-off command on the ECO's port and then on the top, and
 runs the own checks. Earlier releases build the same way from their own
 commits (README, section "Running"). ``make handoff`` then writes the views of
 those levels into ``build/handoff/``, one folder a level (``ssr_port/`` and

@@ -632,7 +632,9 @@ switches, no pulse at its mux output is shorter than half a full-rate period.
 
 The rate mux has no reset of its own. At power-up it settles on ``lclk_full``
 within a few word-clock periods once ``rst_core_n`` has cleared the rate bit,
-provided both word clocks run.
+provided both word clocks run. The core reset returns the mux's select to
+``lclk_full`` at once, so a core reset during a switch to half rate can pass
+both word clocks for a few nanoseconds, as a power-up can.
 
 AHB responses
 -------------
@@ -684,6 +686,10 @@ Where requests meet
    * - a SECTOR_BOUNDARY write while any lane of the port is enabled or not
        yet idle
      - the write is ignored
+   * - a rate write while the port's mux still switches
+     - takes effect once the switch in progress has finished. CONTROL reads
+       back the written value at once, and the mux settles on the last rate
+       written
    * - a rate write without the lane soft reset
      - the port's aligners are cleared at the mux's switch, so its lanes lose
        lock, and their stubs from the switch until each locks again on the new

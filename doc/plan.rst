@@ -548,6 +548,22 @@ ps or finer, for example 100 fs) and drive clocks of exactly 50% duty. A switch
 takes about two and a half periods of each word clock and up to one more of
 each for phase, under 10 ns, against the 1 us after which software gives up.
 
+The mux's select is a register of the port's register block beside the
+CONTROL rate bit. It takes the rate bit, at the same edge as CONTROL, only
+while the mux has settled on its present select: STATUS's two mux bits show
+that side on and the other off, and each side's view of the other side's
+enable (the output of its synchronizer, brought into cclk as well) agrees with
+them. Otherwise it waits, so a rate write during a switch takes effect once
+that switch is over. A select that reversed during a switch could find the
+half side still seeing half with ``on_full`` low while the full side already
+sees full and has not yet seen ``on_half`` rise, and both enables would come
+on. Waiting for the two enables alone is not enough, because the side that
+must switch on next may not yet have seen the other side's enable rise. The
+core reset clears the select at once, as the 12 ns power-up reset
+needs the mux on ``lclk_full`` early, so a core reset during a switch to half
+rate can still overlap the two clocks for a few nanoseconds, as a power-up
+can.
+
 The routed design misses this bound, and the miss stays listed in
 ``signoff/pending`` (row ``rate_switch_phase``). In release 1.0 the clock's
 falling edge passes the port's input buffer, the AND and OR cells and the
@@ -830,7 +846,8 @@ Clock-domain crossings
        flag or the core reset opens (release 1.3)
    * - lclk
      - cclk
-     - lane locked, lane idle, mux selection
+     - lane locked, lane idle, mux enables and each mux side's view of the
+       other enable
      - two-stage synchronizers on levels
    * - cclk
      - lclk
@@ -860,7 +877,7 @@ Clock-domain crossings
      - reset synchronizers
    * - cclk
      - word clocks
-     - rate select into the rate mux
+     - mux select into the rate mux, held while a switch is in progress
      - two-stage synchronizers on each word clock, enables on its falling
        edge
 

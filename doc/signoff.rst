@@ -151,6 +151,19 @@ none.
        returns another's data or reports a lost write as done (below)
      - ``bridge_hresetn_to_idle.sed``, release 1.3.1's bridge under
        ``hresetn`` (``check-bridge-reset-fails``)
+   * - ``make check-rate-reversal`` (rtl-checks)
+     - rate writes that turn a port's rate back during a switch never turn
+       both mux enables on, leave no lane-clock phase under half a full-rate
+       period, and the mux settles on the last rate written within 1 us
+       (below)
+     - ``rate_select_not_held.sed``, release 1.4's select, which follows every
+       CONTROL write at once (``check-rate-reversal-fails``)
+   * - ``make check-rate-select-proof`` (rtl-checks)
+     - the two mux enables are never on together, for any order of the
+       three clocks' edges and any rate writes, by formal proof with
+       SymbiYosys (``tb/proofs/``)
+     - ``rate_select_not_held.sed`` and ``rate_select_status_only.sed`` (the
+       select held on STATUS's two mux bits alone), which must not prove
    * - ``make check-four-state`` (layout-checks, in ``own-checks``)
      - no control or data output of the top is unknown once the resets have
        acted, on the RTL with four-state values
@@ -414,6 +427,37 @@ the acknowledge catch that fault: with cclk running the cclk side ends the
 handshake within one hclk period, and with cclk stopped before the request
 is seen, dropping the request does no harm.
 
+Rate writes during a switch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-rate-reversal`` runs the port's RTL alone with the lane soft
+reset set. Each of its 800 rounds first lets the mux settle, then writes
+CONTROL three times (32'h2, 32'h3, 32'h2, or the reverse from half rate) or
+four times, with 0 to 8 idle cycles between writes, where 0 is the next
+access the bus takes. The word clocks run 118 to 193 ppm off cclk in three
+phases, so the reversing write meets the switch at every phase of both
+clocks. The run fails on both enables on at once, on a high or low phase at
+the lane clock under 445.5 ps (445.0 ps while a word clock runs fast, whose
+own phase is then shorter), on STATUS not showing exactly the last rate
+within 1 us, or on CONTROL not reading back what was written. It takes about
+1 s, and its longest settling time is given in record ``release_1_5``. ``make
+check-rate-reversal-fails`` must find both enables on with release 1.4's
+select.
+
+``make check-rate-select-proof`` proves the same break-before-make on the
+RTL of the mux and the port registers with every register starting at 0,
+the core reset for the first two cclk edges and free clocks, so that every
+ratio and phase of the three clocks is covered (``abc pdr``, about 2 s). It
+proves once with the synchronizers as written and once with a model in which
+each synchronizer may take a change one edge late, which stands for a first
+stage that resolves late or a longer wire, within the one-period bound that
+the constraints put on every crossing. Covers reach both settled states and
+the way back. Release 1.4's select must fail, and so must the select held on
+STATUS's two mux bits alone, which proves with ideal synchronizers but not
+with skewed ones. The RTL with a core reset at any time is run for the
+record and fails, because the core reset clears the select during a switch
+(*DALKEY-SSR interface*, section "Rate switch").
+
 Mutant survivors
 ----------------
 
@@ -444,11 +488,12 @@ Continuous integration
 checkout (``scripts/ci.sh``). It runs the design, testbench, mutant and
 coverage checks of the sign-off command on the top, the lock and design checks
 of the port's two configurations, the power window, drop-count, capture-gate,
-lane-clear and test-clock checks with their broken inputs, the port's flow through
+lane-clear, test-clock, bridge-reset and rate-reversal checks with their
+broken inputs, the port's flow through
 placement with its constraint, placement, supply and floorplan checks and
 their broken inputs, the equivalence proof of that netlist against the RTL,
 and the early sign-off checks (constraints and taps) of both levels. Its last
-line counts the steps that passed and failed (22 steps).
+line counts the steps that passed and failed (26 steps).
 
 Levels made elsewhere
 ---------------------
@@ -524,6 +569,16 @@ hand-off SDC files carry the sign-off's variables of their corner (commit
 therefore builds release 1.4's port and top, from the RTL, on the same
 floorplans. The bench's twelve runs take about 35 s together.
 
+Release 1.5 changes the port's RTL for one fault that a test of the port at
+its own pins showed on release 1.4: a rate write that turned the rate back
+while the mux still switched could turn both word clocks on at the mux
+(commit 8f78060). The mux's select is now a register of its own, which follows
+the CONTROL rate bit only while the mux has settled on its present select
+(*DALKEY-SSR design plan*, section "Clocking and clock trees"), and ``make
+check-rate-reversal`` and ``make check-rate-select-proof`` join the RTL checks.
+make builds release 1.5's port and top from the RTL on the same floorplans,
+with both ECO scripts of the earlier releases.
+
 Releases 1.0 to 1.2 stay signed off on commits 08c9d53, 2c01fd0 and b0e39f1
 (runs ``release_1_0``, ``release_1_1`` and ``release_1_2``) and build from
 those commits, each into an empty build folder, with ``make signoff
@@ -548,6 +603,14 @@ What the checks leave out
   them (``signoff/pending``, row ``signoff_input_hashes``, a 'tool:' row, seen
   again on version 1.6d for releases 1.3 and 1.4). The flat timing and the hand-off
   check the layout themselves.
+* The rate reversal bench and proof run on the RTL only. The proof covers
+  every register starting at 0 with the core reset only at the start; a
+  core reset during a switch to half rate can turn both enables on, and
+  the power-up from other states is left to ``make check-power-up``. The
+  bench's phase bound is 445.0 ps while a word clock runs fast, and the
+  select held on STATUS's two mux bits alone passes the bench, which has no
+  synchronizer that resolves late. Only the proof's skewed model tells it
+  apart.
 * The clock gates are shown to pass exactly the edges their registers and
   memories need by ``make check-memory-clocks``, ``make
   check-register-gates`` and ``make check-capture-gate``, and not by the
