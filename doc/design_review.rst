@@ -205,7 +205,7 @@ sign-off. The status column is updated as those runs land.
      - The ``shift`` constraints leave ``scan_en`` free, so the functional
        paths between trees are checked for setup and hold on tclk.
      - sign-off timing in ``shift``, early sign-off check in CI
-     - passes (run ``release_1_4``). The port's shift mode checks hold between its trees at their common edge, and flat timing in shift has +8.8 ps of hold at FF (+1.2 ps in release 1.3)
+     - passes (run ``release_1_5``). The port's shift mode checks hold between its trees at their common edge, and flat timing in shift has +8.0 ps of hold at FF (+8.8 ps in release 1.4, +1.2 ps in release 1.3)
    * - 18
      - high
      - After an AHB time-out, the late acknowledge of the old request could

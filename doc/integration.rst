@@ -654,20 +654,20 @@ cover.
 Open items
 ----------
 
-Release 1.4 (commit 2f2a7fb) is signed off at both levels by one ``make
+Release 1.5 (commit 4924592) is signed off at both levels by one ``make
 signoff`` with the release bars, and the hand-off views come from that run
-(run ``release_1_4``). It mends the rate switch without the soft reset and the
-bridge's handshake across ``hresetn`` (sections "Resets" and "Where requests
-meet" of *DALKEY-SSR interface*), so both levels are laid out anew from their
-RTL on the floorplans of release 1.3: the port on release 1.0's floorplan,
+(run ``release_1_5``). It holds each port's rate mux select while a switch is
+in progress, so that a rate write during a switch takes effect once the
+switch is over (*DALKEY-SSR interface*, sections "Rate switch" and "Where
+requests meet"), and both levels are laid out anew from their RTL on the
+floorplans of release 1.3: the port on release 1.0's floorplan,
 with release 1.1's outline, rows, pins, pin order and supply pins, and the top
 on release 1.1's floorplan, with the same die, rows, macro places, pins, pin
 order and supply wiring, so the chip's floorplan takes both unchanged. The
 port's LEF equals release 1.2's byte for byte and the top's release 1.1's.
 Liberty views, GDS, netlists, parasitics and the top's timing models are new
-with the new layouts, and the port's shift SDC files now hold each corner's
-own tclk lead. Releases 1.0 to 1.3.1 (commits 08c9d53, 2c01fd0, b0e39f1,
-f3eed4b and bd17ef2) stay signed off. What stays open is listed in
+with the new layouts. Releases 1.0 to 1.4 (commits 08c9d53, 2c01fd0, b0e39f1,
+f3eed4b, bd17ef2 and 2f2a7fb) stay signed off. What stays open is listed in
 ``signoff/pending`` and in the README, section "Open items", and the limits of
 the checks in *DALKEY-SSR sign-off and own checks*, section "What the checks
 leave out". Of those, these matter for the chip:
@@ -677,24 +677,26 @@ leave out". Of those, these matter for the chip:
   about a third of what the block draws under its stated load (section
   "Power grid and bumps").
 * The full-rate word clock's shortest phase at each port's rate mux is
-  444.6 ps at SS, 445.3 ps at TT and 445.1 ps at FF, within 0.9 ps of half a
+  444.5 ps at SS, 445.2 ps at TT and 445.0 ps at FF, within 1.0 ps of half a
   period (445.5 ps), in either state of tclk (444.8, 445.4 and 445.1 ps in
   releases 1.1 and 1.2). In release 1.0 it was 426.2 ps at SS. The lane flops
-  ask at most 93.8 ps of pulse width at SS in release 1.4, so their own
+  ask at most 76.4 ps of pulse width at SS in release 1.5, so their own
   checks hold with margin, but the specification's bound is not met exactly
   on the routed design, and any duty-cycle error of the word clock at the
   block's pin adds to these figures (``signoff/pending`` row
   ``rate_switch_phase``).
 * From some power-up states a port's rate mux passes both word clocks for a
   few nanoseconds during the reset (run ``power_up_worst``); section "Resets"
-  recommends holding the resets beyond the minimum for that reason.
-* Flat timing, with the ports' netlists inside the top, gives +25.1 ps of
-  setup at SS and +8.8 ps of hold at FF in every mode. The top's sign-off
+  recommends holding the resets beyond the minimum for that reason. A core
+  reset during a switch to half rate can do the same, because it clears the
+  mux's select at once.
+* Flat timing, with the ports' netlists inside the top, gives +16.8 ps of
+  setup at SS and +8.0 ps of hold at FF in every mode. The top's sign-off
   times the ports by their Liberty views, which carry no derate, and does not
   see paths inside a port; only flat timing does.
-* The top's static drop is 1.13% on the full-load phase (1.30% in release
-  1.3, 1.03% in release 1.2), at a buffer near the column's west edge (x
-  261.4, y 57.8 um), within the top's 2.75% (record ``release_1_4``).
+* The top's static drop is 1.30% on the full-load phase (1.13% in release
+  1.4, 1.03% in release 1.2), at a clock buffer in the column (x 270, y
+  54 um), within the top's 2.75% (record ``release_1_5``).
 * All three corners use one extraction, as the kit gives one set of RC rules.
 
 The block's power at the chip depends on the traffic: the SRAMs' clocks run

@@ -1424,8 +1424,9 @@ The sign-off configurations set their goals on ``power_mw`` at these
 figures with an allowance of 5%: 5.9 mW for the port and 89.0 mW for the
 design. Release 1.3's layouts measured 5.71 mW a port and 86.35 mW in all,
 with 0.137% of drop in the port and 1.30% at the top (run
-``power_window_release_1_3``), and release 1.4's 5.72 and 86.45 mW, with
-0.170% and 1.13% (run ``release_1_4``).
+``power_window_release_1_3``), release 1.4's 5.72 and 86.45 mW, with
+0.170% and 1.13% (run ``release_1_4``), and release 1.5's 5.63 and 85.92 mW,
+with 0.167% and 1.30% (run ``release_1_5``).
 
 Estimates and measured figures
 ------------------------------
@@ -1482,19 +1483,20 @@ Estimates and measured figures
      - ``scan_shift``
    * - power of a port and of the top
      - from the workload run
-     - Release 1.4, on the window of the full-load phase: 5.72 mW a port and
-       86.45 mW in all, of which 21.9 mW in the SRAMs (release 1.3: 5.71 and
-       86.35 mW; release 1.2 on the same window: 6.80 and 94.60 mW). Releases 1.0 to 1.2 counted the whole run,
+     - Release 1.5, on the window of the full-load phase: 5.63 mW a port and
+       85.92 mW in all, of which 21.9 mW in the SRAMs (release 1.4: 5.72 and
+       86.45 mW; release 1.3: 5.71 and 86.35 mW; release 1.2 on the same
+       window: 6.80 and 94.60 mW). Releases 1.0 to 1.2 counted the whole run,
        with the word clocks stopped for most of it: 1.73 mW a port; 72.4 mW
        in all in release 1.1 and 30.7 mW in release 1.2
-     - ``release_1_4``, ``power_window_release_1_3``,
+     - ``release_1_5``, ``release_1_4``, ``power_window_release_1_3``,
        ``power_window_release_1_2``, ``closure_signoff``, ``release_1_2``
    * - static IR drop, top and port
      - within 2.75% and 0.25%
-     - release 1.4 on the window: 1.13% at the top, 0.170% in a port (release
-       1.3: 1.30% and 0.137%; release 1.2 on the window: 1.03% and 0.342%; on
+     - release 1.5 on the window: 1.30% at the top, 0.167% in a port (release
+       1.4: 1.13% and 0.170%; release 1.3: 1.30% and 0.137%; release 1.2 on the window: 1.03% and 0.342%; on
        the whole run 0.69% and 0.17%)
-     - ``release_1_4``, ``power_window_release_1_3``,
+     - ``release_1_5``, ``release_1_4``, ``power_window_release_1_3``,
        ``power_window_release_1_2``
    * - stubs a crossing on each sector stream
      - 48

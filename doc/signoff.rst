@@ -598,10 +598,10 @@ What the checks leave out
   and three on the top of release 1.0 found no violation either, and together
   reached at least 64 of the port's windows and 302 of the top's (run
   ``release_1_0``). No further seeds were run on the layouts of releases 1.3
-  and 1.4, and the rest of the die is not checked.
+  to 1.5, and the rest of the die is not checked.
 * The sign-off command hashes its inputs when a run ends, not when it reads
   them (``signoff/pending``, row ``signoff_input_hashes``, a 'tool:' row, seen
-  again on version 1.6d for releases 1.3 and 1.4). The flat timing and the hand-off
+  again on version 1.6d for releases 1.3 to 1.5). The flat timing and the hand-off
   check the layout themselves.
 * The rate reversal bench and proof run on the RTL only. The proof covers
   every register starting at 0 with the core reset only at the start; a
@@ -633,8 +633,8 @@ What the checks leave out
   The bench's own checks do not notice a lane domain that missed its pin
   reset; only the checks of run ``power_up_worst`` do.
 * The lane clear and capture gate checks run on the RTL only, with one seed.
-* The rate-switch simulation with SDF finds 439.5 ps at SS for the steady
-  full-rate clock of release 1.4, where the timer finds 444.6 ps, because the SDF gives each
+* The rate-switch simulation with SDF finds 440.3 ps at SS for the steady
+  full-rate clock of release 1.5, where the timer finds 444.5 ps, because the SDF gives each
   arc one delay, taken at the worst input slew of the NAND gates of the rate
   mux, which their enable pins set. Record ``release_1_1`` shows the same for
   release 1.1's 439.6 ps.

@@ -83,3 +83,5 @@ release_1_4_development,2026-12-22 16:16,1d7f7cd,ssr_port_eco,make signoff (deve
 release_1_4_development,2026-12-22 16:16,1d7f7cd,dalkey_ssr,make signoff (development build with the lane-input ECO and the bridge's final form),72.4,0.0,8.8,,0,4914.5,"SIGNOFF PASS 31 checks with rtl 7 of 7 and record 16 of 16; flat timing passes, setup +25.1 ps at full SS, hold +8.8 ps at FF in every mode; every own check passed"
 release_1_4,2026-12-22 17:31,2f2a7fb,ssr_port_eco,make signoff --release (fresh clone; layouts equal the development build of 1d7f7cd),25.6,0.0,4.2,,0,4393.7,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; 5.720 mW, drop 0.170%, setup +25.6 / +57.0 / +38.0 ps; 39 minutes for the whole make signoff"
 release_1_4,2026-12-22 17:31,2f2a7fb,dalkey_ssr,make signoff --release (fresh clone; layouts equal the development build of 1d7f7cd),72.4,0.0,8.8,,0,4914.5,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; 86.445 mW, drop 1.127%, setup +72.4 / +113.0 / +189.3 ps; make check-bridge-reset and every other own check passed; make handoff wrote 50 files, the port's shift SDCs with each corner's tclk lead, and handoff-latency-fails failed as expected"
+release_1_5,2026-12-22 22:31,4924592,ssr_port_eco,make signoff --release (fresh clone; layouts equal the development build),17.1,0.0,0.4,,0,4380.0,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; 5.629 mW, drop 0.167%, setup +22.5 / +37.5 / +17.1 ps; rate mux select held while a switch is in progress; make check-rate-reversal and check-rate-select-proof pass and their broken inputs fail"
+release_1_5,2026-12-22 22:31,4924592,dalkey_ssr,make signoff --release (fresh clone; layouts equal the development build),62.1,0.0,8.0,,0,4956.7,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; 85.918 mW, drop 1.304%, setup +62.1 / +79.6 / +193.1 ps; clock nets of the largest buffers repaired to 64 ps by the estimate, worst routed 62.4 ps at SS; every own check passed in 41 minutes for the whole make signoff"
