@@ -4,7 +4,8 @@
 // reads them is enabled or not yet idle, because the lane clock reads these
 // registers without a synchronizer. The rate mux's select follows the
 // CONTROL rate bit only while the mux has settled on its present select, so a
-// rate write during a switch takes effect once that switch is over.
+// rate write or a core reset during a switch takes effect once that switch is
+// over.
 module ssr_port_regs (
   input  logic             clk,
   input  logic             reset,
@@ -179,19 +180,38 @@ module ssr_port_regs (
   // change: each side still sees the other's last enable, so the side that
   // must switch on next waits for the other side's enable to fall. A select
   // that changed during a switch could meet a side that had not yet seen the
-  // other enable rise, and both would switch on. The core reset clears the
-  // select at once, as the power-up reset needs it; the mux, which has no
-  // reset of its own, may then still be switching.
+  // other enable rise, and both would switch on. The core reset returns the
+  // select to full in the same way, once the mux has settled, and at the
+  // latest in its RESET_HOLD_CYCLES-th cycle. By then any switch that began
+  // before the reset has passed the point where the full side sees on_half
+  // rise, while both word clocks run, so the select may change; the same
+  // bound gives the select a value at power-up, when it and the mux start
+  // unknown, and returns a port whose half-rate clock has stopped to full.
+  localparam int RESET_HOLD_CYCLES = 15;
+
+  logic [RESET_HOLD_CYCLES-2:0] reset_cycles;
   logic settled_full;
   logic settled_half;
+  logic reset_held;
   logic rate_next;
+
+  // reset_cycles[n] is 1 once the core reset has been on for n + 1 cycles
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reset_cycles <= {reset_cycles[RESET_HOLD_CYCLES-3:0], 1'b1};
+    end else begin
+      reset_cycles <= '0;
+    end
+  end
 
   assign settled_full = ~mux_half & on_full_seen & ~on_half_seen & half_saw_full_seen & ~full_saw_half_seen;
   assign settled_half = mux_half & on_half_seen & ~on_full_seen & full_saw_half_seen & ~half_saw_full_seen;
-  assign rate_next = (write_strobe & (addr_q == ADDR_CONTROL)) ? wdata_q[0] : rate_half;
+  assign reset_held = reset & reset_cycles[RESET_HOLD_CYCLES-2];
+  assign rate_next = reset ? 1'b0
+                   : (write_strobe & (addr_q == ADDR_CONTROL)) ? wdata_q[0] : rate_half;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
+    if (reset_held) begin
       mux_half <= 1'b0;
     end else if (settled_full | settled_half) begin
       mux_half <= rate_next;
