@@ -249,6 +249,7 @@ module ssr_port #(
     .clk               (cclk),
     .reset             (core_reset),
     .scan_en           (scan_en),
+    .test_mode         (test_mode),
     .reg_sel           (reg_sel),
     .reg_write         (reg_write),
     .reg_addr          (reg_addr),

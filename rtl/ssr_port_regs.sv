@@ -10,6 +10,7 @@ module ssr_port_regs (
   input  logic             clk,
   input  logic             reset,
   input  logic             scan_en,
+  input  logic             test_mode,
 
   // Register bus
   input  logic             reg_sel,
@@ -187,6 +188,8 @@ module ssr_port_regs (
   // rise, while both word clocks run, so the select may change; the same
   // bound gives the select a value at power-up, when it and the mux start
   // unknown, and returns a port whose half-rate clock has stopped to full.
+  // In test mode the lanes run on tclk behind the test mux and the reset,
+  // a few tclk cycles long, clears the select at once.
   localparam int RESET_HOLD_CYCLES = 15;
 
   logic [RESET_HOLD_CYCLES-2:0] reset_cycles;
@@ -206,7 +209,7 @@ module ssr_port_regs (
 
   assign settled_full = ~mux_half & on_full_seen & ~on_half_seen & half_saw_full_seen & ~full_saw_half_seen;
   assign settled_half = mux_half & on_half_seen & ~on_full_seen & full_saw_half_seen & ~half_saw_full_seen;
-  assign reset_held = reset & reset_cycles[RESET_HOLD_CYCLES-2];
+  assign reset_held = reset & (test_mode | reset_cycles[RESET_HOLD_CYCLES-2]);
   assign rate_next = reset ? 1'b0
                    : (write_strobe & (addr_q == ADDR_CONTROL)) ? wdata_q[0] : rate_half;
 

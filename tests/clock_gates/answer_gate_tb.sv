@@ -122,6 +122,7 @@ module answer_gate_tb;
     .clk             (clk),
     .reset           (rst),
     .scan_en         (scan_en),
+    .test_mode       (1'b0),
     .reg_sel         (gated_bus.port_select[0]),
     .reg_write       (gated_bus.bus_write),
     .reg_addr        (gated_bus.bus_address),
