@@ -144,8 +144,9 @@ check-power-up: check-power-up-worst
 	done; \
 	exit $$status
 
-# Worst starts of the rate muxes: each port on its own word clocks, started in one of the mux states and
-# clock phases that tests/power_up/rate_mux_search.py finds slowest to give the lane domain its edges.
+# Worst starts of the rate muxes: each port on its own word clocks, started in one of the states of the mux
+# and its select, and clock phases, that tests/power_up/rate_mux_search.py finds slowest to give the lane
+# domain its edges.
 # Passes on the bench's PASS line with every port reporting its lane clock edges.
 POWER_UP_WORST := $(CHECKS)/power_up_worst
 POWER_UP_WORST_BROKEN := $(CHECKS)/power_up_worst_broken

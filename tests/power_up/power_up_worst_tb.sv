@@ -9,18 +9,31 @@ module power_up_worst_tb;
   localparam int PORTS = 8;
 
   // Start of each port
-  // Mux bits, from bit 0: full side's rate synchronizer (two stages), its synchronizer of on_half (two
-  // stages), on_full, then the half side's likewise and on_half. RATE_CLEARED_AT is the cclk edge on which
-  // the core reset clears the rate bit and the mux select (0: both start at 0). Ports 0 and 1 hold the
-  // latest first full-rate edge and the latest first edge of the search, ports 2 to 7 steady half rate, all
-  // ones, all zeros and steady full rate at the same two phases.
-  localparam int FULL_OFFSET_PS [PORTS] = '{249, 250, 249, 250, 249, 249, 250, 249};
-  localparam int HALF_OFFSET_PS [PORTS] = '{695, 1781, 695, 1781, 695, 695, 1781, 695};
+  // Bit 0 of MUX_START is stage 1 of the full side's select synchronizer, then stage 2, the full side's
+  // synchronizer of on_half and on_full, and the half side's likewise up to on_half in bit 9. VIEW_START
+  // holds the port registers' synchronizers of on_full, on_half, full_saw_half and half_saw_full, stage 1
+  // in the lower bit, and CORE_START core_reset and the core reset synchronizer's stages 2 and 1. The bus
+  // registers start unknown as well, so a write can reach a port before its core reset is on: WRITE_START
+  // starts them on a write of rate 1 that the port takes in cclk cycle 2. sel_q starts at 0 in every port,
+  // so that no other write is taken.
+  // Ports 0 and 1 have the latest first full-rate edge of the search, with and without that write, ports 2
+  // and 3 the fewest lane edges in reset and the latest first edge, and ports 4 to 7 start steady at half
+  // rate, all ones, all zeros and steady at full rate.
+  localparam int FULL_OFFSET_PS [PORTS] = '{250, 890, 444, 890, 249, 249, 250, 249};
+  localparam int HALF_OFFSET_PS [PORTS] = '{695, 444, 1781, 1781, 695, 695, 1781, 695};
   localparam logic [9:0] MUX_START [PORTS] = '{
-    10'b0000000001, 10'b0000000001, 10'b1001101111, 10'b1001101111,
-    10'b1111111111, 10'b0000000000, 10'b0000000000, 10'b0000010000
+    10'b0000100001, 10'b0000100001, 10'b0000000001, 10'b0000000001,
+    10'b1001101111, 10'b1111111111, 10'b0000000000, 10'b0110010000
   };
-  localparam int RATE_CLEARED_AT [PORTS] = '{4, 4, 4, 4, 4, 4, 4, 0};
+  localparam bit SELECT_START [PORTS] = '{1, 0, 1, 1, 1, 1, 0, 0};
+  localparam logic [7:0] VIEW_START [PORTS] = '{
+    8'b01101001, 8'b01000001, 8'b00000000, 8'b00000000,
+    8'b00111100, 8'b11111111, 8'b00000000, 8'b11000011
+  };
+  localparam logic [2:0] CORE_START [PORTS] = '{3'b010, 3'b010, 3'b000, 3'b000, 3'b110, 3'b111, 3'b000, 3'b110};
+  localparam logic [13:0] CYCLES_START [PORTS] = '{14'h0, 14'h0, 14'h0, 14'h0, 14'h0, 14'h3fff, 14'h0, 14'h0};
+  localparam bit RATE_START [PORTS] = '{0, 1, 0, 0, 1, 1, 0, 0};
+  localparam bit WRITE_START [PORTS] = '{1, 0, 0, 0, 0, 0, 0, 0};
 
   // Variable initializers run ahead of every initial block, which the forces at time 0 rely on
   bit forced = !$test$plusargs("start=free");
@@ -45,6 +58,30 @@ module power_up_worst_tb;
         force bench.full_offset[p] = real'(FULL_OFFSET_PS[p]) / 1000.0;
         force bench.half_offset[p] = real'(HALF_OFFSET_PS[p]) / 1000.0;
       end
+    end
+  end
+
+  // The bus registers are shared: only port_select picks the ports that take the write
+  bit bus_start_taken = 1;
+
+  initial begin
+    logic [PORTS-1:0] selected;
+    if (forced) begin
+      for (int p = 0; p < PORTS; p++) begin
+        selected[p] = WRITE_START[p];
+      end
+      force bench.dut.u_reg_bridge.port_select = selected;
+      force bench.dut.u_reg_bridge.bus_write = 1'b1;
+      force bench.dut.u_reg_bridge.bus_address = 6'h13;
+      force bench.dut.u_reg_bridge.bus_wdata = 32'h1;
+      #0.1;
+      release bench.dut.u_reg_bridge.port_select;
+      release bench.dut.u_reg_bridge.bus_write;
+      release bench.dut.u_reg_bridge.bus_address;
+      release bench.dut.u_reg_bridge.bus_wdata;
+      #0.1;
+      bus_start_taken = bench.dut.u_reg_bridge.port_select === selected && bench.dut.u_reg_bridge.bus_write === 1'b1
+                        && bench.dut.u_reg_bridge.bus_address === 6'h13 && bench.dut.u_reg_bridge.bus_wdata === 32'h1;
     end
   end
 
@@ -85,11 +122,21 @@ module power_up_worst_tb;
         force bench.dut.u_port``n``.u_rate_mux.u_sync_full_on.sync_stage1 = MUX_START[n][7]; \
         force bench.dut.u_port``n``.u_rate_mux.u_sync_full_on.sync_stage2 = MUX_START[n][8]; \
         force bench.dut.u_port``n``.u_rate_mux.on_half = MUX_START[n][9]; \
-        force bench.dut.u_port``n``.u_regs.rate_half = RATE_CLEARED_AT[n] > 0; \
-        force bench.dut.u_port``n``.u_regs.mux_half = RATE_CLEARED_AT[n] > 0; \
-        force bench.dut.u_port``n``.core_reset = RATE_CLEARED_AT[n] == 1; \
-        force bench.dut.u_port``n``.u_reset_core.sync_stage2 = RATE_CLEARED_AT[n] >= 3; \
-        force bench.dut.u_port``n``.u_reset_core.sync_stage1 = RATE_CLEARED_AT[n] >= 4; \
+        force bench.dut.u_port``n``.u_regs.u_sync_on_full.sync_stage1 = VIEW_START[n][0]; \
+        force bench.dut.u_port``n``.u_regs.u_sync_on_full.sync_stage2 = VIEW_START[n][1]; \
+        force bench.dut.u_port``n``.u_regs.u_sync_on_half.sync_stage1 = VIEW_START[n][2]; \
+        force bench.dut.u_port``n``.u_regs.u_sync_on_half.sync_stage2 = VIEW_START[n][3]; \
+        force bench.dut.u_port``n``.u_regs.u_sync_full_saw_half.sync_stage1 = VIEW_START[n][4]; \
+        force bench.dut.u_port``n``.u_regs.u_sync_full_saw_half.sync_stage2 = VIEW_START[n][5]; \
+        force bench.dut.u_port``n``.u_regs.u_sync_half_saw_full.sync_stage1 = VIEW_START[n][6]; \
+        force bench.dut.u_port``n``.u_regs.u_sync_half_saw_full.sync_stage2 = VIEW_START[n][7]; \
+        force bench.dut.u_port``n``.u_regs.mux_half = SELECT_START[n]; \
+        force bench.dut.u_port``n``.u_regs.reset_cycles = CYCLES_START[n]; \
+        force bench.dut.u_port``n``.u_regs.rate_half = RATE_START[n]; \
+        force bench.dut.u_port``n``.u_regs.sel_q = 1'b0; \
+        force bench.dut.u_port``n``.core_reset = CORE_START[n][0]; \
+        force bench.dut.u_port``n``.u_reset_core.sync_stage2 = CORE_START[n][1]; \
+        force bench.dut.u_port``n``.u_reset_core.sync_stage1 = CORE_START[n][2]; \
         force bench.dut.u_port``n``.u_reset_lane.sync_stage1 = 1; \
         force bench.dut.u_port``n``.u_reset_lane.sync_stage2 = 1; \
         force bench.dut.u_port``n``.u_sync_soft_reset.sync_stage1 = 0; \
@@ -106,8 +153,18 @@ module power_up_worst_tb;
         release bench.dut.u_port``n``.u_rate_mux.u_sync_full_on.sync_stage1; \
         release bench.dut.u_port``n``.u_rate_mux.u_sync_full_on.sync_stage2; \
         release bench.dut.u_port``n``.u_rate_mux.on_half; \
-        release bench.dut.u_port``n``.u_regs.rate_half; \
+        release bench.dut.u_port``n``.u_regs.u_sync_on_full.sync_stage1; \
+        release bench.dut.u_port``n``.u_regs.u_sync_on_full.sync_stage2; \
+        release bench.dut.u_port``n``.u_regs.u_sync_on_half.sync_stage1; \
+        release bench.dut.u_port``n``.u_regs.u_sync_on_half.sync_stage2; \
+        release bench.dut.u_port``n``.u_regs.u_sync_full_saw_half.sync_stage1; \
+        release bench.dut.u_port``n``.u_regs.u_sync_full_saw_half.sync_stage2; \
+        release bench.dut.u_port``n``.u_regs.u_sync_half_saw_full.sync_stage1; \
+        release bench.dut.u_port``n``.u_regs.u_sync_half_saw_full.sync_stage2; \
         release bench.dut.u_port``n``.u_regs.mux_half; \
+        release bench.dut.u_port``n``.u_regs.reset_cycles; \
+        release bench.dut.u_port``n``.u_regs.rate_half; \
+        release bench.dut.u_port``n``.u_regs.sel_q; \
         release bench.dut.u_port``n``.core_reset; \
         release bench.dut.u_port``n``.u_reset_core.sync_stage2; \
         release bench.dut.u_port``n``.u_reset_core.sync_stage1; \
@@ -127,8 +184,21 @@ module power_up_worst_tb;
                           bench.dut.u_port``n``.u_rate_mux.u_sync_half_on.sync_stage1, \
                           bench.dut.u_port``n``.u_rate_mux.u_sync_select_full.sync_stage2, \
                           bench.dut.u_port``n``.u_rate_mux.u_sync_select_full.sync_stage1} === MUX_START[n] \
-                         && bench.dut.u_port``n``.u_regs.rate_half === (RATE_CLEARED_AT[n] > 0) \
-                         && bench.dut.u_port``n``.u_regs.mux_half === (RATE_CLEARED_AT[n] > 0) \
+                         && bench.dut.u_port``n``.u_regs.u_sync_on_full.sync_stage1 === VIEW_START[n][0] \
+                         && bench.dut.u_port``n``.u_regs.u_sync_on_full.sync_stage2 === VIEW_START[n][1] \
+                         && bench.dut.u_port``n``.u_regs.u_sync_on_half.sync_stage1 === VIEW_START[n][2] \
+                         && bench.dut.u_port``n``.u_regs.u_sync_on_half.sync_stage2 === VIEW_START[n][3] \
+                         && bench.dut.u_port``n``.u_regs.u_sync_full_saw_half.sync_stage1 === VIEW_START[n][4] \
+                         && bench.dut.u_port``n``.u_regs.u_sync_full_saw_half.sync_stage2 === VIEW_START[n][5] \
+                         && bench.dut.u_port``n``.u_regs.u_sync_half_saw_full.sync_stage1 === VIEW_START[n][6] \
+                         && bench.dut.u_port``n``.u_regs.u_sync_half_saw_full.sync_stage2 === VIEW_START[n][7] \
+                         && bench.dut.u_port``n``.u_regs.mux_half === SELECT_START[n] \
+                         && bench.dut.u_port``n``.u_regs.reset_cycles === CYCLES_START[n] \
+                         && bench.dut.u_port``n``.u_regs.rate_half === RATE_START[n] \
+                         && bench.dut.u_port``n``.u_regs.sel_q === 1'b0 \
+                         && bench.dut.u_port``n``.core_reset === CORE_START[n][0] \
+                         && bench.dut.u_port``n``.u_reset_core.sync_stage2 === CORE_START[n][1] \
+                         && bench.dut.u_port``n``.u_reset_core.sync_stage1 === CORE_START[n][2] \
                          && bench.dut.u_port``n``.u_reset_lane.sync_stage2 === 1'b1; \
       end \
     end \
@@ -182,6 +252,9 @@ module power_up_worst_tb;
 
   initial begin
     @(posedge bench.lane_clocks_paused);
+    if (!bus_start_taken) begin
+      bench.fail("the forced start of the bus registers did not take");
+    end
     for (int p = 0; p < PORTS; p++) begin
       $display("POWER-UP port %0d: first lane clock edge %0.4f ns, first full-rate edge %0.4f ns, %0d edges with rst_lane_n low, lane reset on the edge at %0.4f ns, shortest phase %0.4f ns, last phase under 445 ps %s",
                p, first_edge[p], first_full_edge[p], edges_in_reset[p], lane_reset_at[p], shortest_phase[p],
