@@ -2,7 +2,7 @@
 # RTL with eco/rate_mux.patch applied, in a copy.
 ECO := $(BUILD)/eco
 ECO_RTL := $(ECO)/rtl
-ECO_CELLS ?= eco/rate_mux/nand_tuned.tcl
+ECO_CELLS ?= eco/rate_mux/nand_retuned.tcl
 ECO_PORT_WORK ?= $(ECO)/ssr_port
 ECO_PORT_RESULTS = $(ECO_PORT_WORK)/results/asap7/ssr_port/base
 ECO_PORT_FINAL = $(ECO_PORT_WORK)/final
@@ -85,8 +85,19 @@ ECO_DUTY_POINTS := and:u_rate_mux/u_and_%/u_cell/Y or:u_rate_mux/u_or_rate/u_cel
 # extraction against release 1.0's port. The slew at the port pin and the top's share of the rise-fall
 # difference (top pin to port pin) at each corner are those of the clock duty runs.
 ECO_SEARCH_SLEW := SS:10.8 TT:7.3 FF:5.9
-ECO_SEARCH_TOP := SS=-0.4,TT=0.2,FF=0.6
+ECO_SEARCH_TOP ?= SS=-0.4,TT=0.2,FF=0.6
 ECO_SEARCH := $(ECO_PORT_WORK)/cell_search
+# Release 1.6's table came from the wide search with the phases timed on the sign-off's extraction of the
+# routed ECO, after make signoff, ranked by the margin to release 1.4's shortest phases as the clock duty
+# run rounds them. The top's share is a range over the eight ports from the clock duty run of the same
+# build, 0.1 ps lower at SS and TT, where that run's phases came out shorter than the search's. tclk's path
+# was kept as it was, 0.95 ps later at FF than on the port before the ECO:
+#   make eco-cell-search ECO_SEARCH_WIDE=1 ECO_SEARCH_PHASES=1 ECO_SEARCH_TCLK_LATE=1.0 \
+#     ECO_SEARCH_TOP=SS=-0.62:-0.3,TT=0.0:0.2,FF=0.5:0.7 ECO_SEARCH_TARGETS=SS=444.55,TT=445.25,FF=445.05
+ECO_SEARCH_WIDE ?= 0
+ECO_SEARCH_PHASES ?= 0
+ECO_SEARCH_TCLK_LATE ?= 0
+ECO_SEARCH_TARGETS ?=
 
 .PHONY: eco-cell-search
 eco-cell-search:
@@ -97,7 +108,7 @@ eco-cell-search:
 	    for level in reference search; do \
 	      db=$(ECO_PORT_RESULTS); [ $$level = reference ] && db=$(PORT_RESULTS); \
 	      SEARCH_CORNER=$$corner SEARCH_SLEW=$${pair#*:} SEARCH_LIBS="$(call corner_libs,$${corner}) $(SRAM_LIB)" \
-	      SEARCH_MODE=$$mode SEARCH_REFERENCE=$$([ $$level = reference ] && echo 1 || echo 0) \
+	      SEARCH_MODE=$$mode SEARCH_REFERENCE=$$([ $$level = reference ] && echo 1 || echo 0) SEARCH_WIDE=$(ECO_SEARCH_WIDE) \
 	      SEARCH_DB=$$db/6_final.odb SEARCH_SPEF=$$db/6_final.spef \
 	      SEARCH_OUT=$(ECO_SEARCH)/$${level}_$${mode}_$$corner.csv $(PNR_RUN) eco/rate_mux/cell_search.tcl \
 	        > $(ECO_SEARCH)/$${level}_$${mode}_$$corner.log 2>&1 \
@@ -105,7 +116,20 @@ eco-cell-search:
 	    done; \
 	  done; \
 	done
+	if [ $(ECO_SEARCH_PHASES) = 1 ]; then \
+	  for pair in $(ECO_SEARCH_SLEW); do \
+	    corner=$${pair%%:*}; \
+	    test -s $(BUILD)/signoff/ssr_port_eco/parasitics/$$corner.spef || { echo "no sign-off extraction at $$corner"; exit 1; }; \
+	    SEARCH_CORNER=$$corner SEARCH_SLEW=$${pair#*:} SEARCH_LIBS="$(call corner_libs,$${corner}) $(SRAM_LIB)" \
+	    SEARCH_MODE=full SEARCH_REFERENCE=0 SEARCH_WIDE=$(ECO_SEARCH_WIDE) \
+	    SEARCH_DB=$(ECO_PORT_RESULTS)/6_final.odb SEARCH_SPEF=$(BUILD)/signoff/ssr_port_eco/parasitics/$$corner.spef \
+	    SEARCH_OUT=$(ECO_SEARCH)/phase_full_$$corner.csv $(PNR_RUN) eco/rate_mux/cell_search.tcl \
+	      > $(ECO_SEARCH)/phase_full_$$corner.log 2>&1 \
+	      || { tail $(ECO_SEARCH)/phase_full_$$corner.log; exit 1; }; \
+	  done; \
+	fi
 	$(PYTHON) eco/rate_mux/cell_rank.py --top $(ECO_SEARCH_TOP) --reference $(ECO_SEARCH)/reference_*.csv \
-	  --search $(ECO_SEARCH)/search_*.csv
+	  --search $(ECO_SEARCH)/search_*.csv $(if $(filter 1,$(ECO_SEARCH_PHASES)),--phases $(ECO_SEARCH)/phase_full_*.csv) \
+	  --tclk-late $(ECO_SEARCH_TCLK_LATE) $(if $(ECO_SEARCH_TARGETS),--targets $(ECO_SEARCH_TARGETS))
 
 endif

@@ -30,19 +30,26 @@ set mux [get_pins u_rate_mux/u_test_mux/u_cell/Y]
 set root_input [get_pins -of_objects [get_nets -of_objects $mux] -filter "direction == input"]
 set root [get_pins [get_full_name [get_cells -of_objects $root_input]]/Y]
 
-# Options: a threshold voltage alone keeps the cell's size, SIZE_VT sets both
+# Options: a threshold voltage alone keeps the cell's size, SIZE_VT sets both. SEARCH_WIDE adds the
+# neighbouring sizes of every gate, and for the port pin's buffer the larger size with the same input
+# capacitance, so that the top's wire sees the same load.
 set sizes { xp67_L xp67_R xp67_SL x1_L x1_R x1_SL }
+set buffers { L R SL }
+if { [info exists ::env(SEARCH_WIDE)] && $::env(SEARCH_WIDE) } {
+  set sizes [concat { xp5_L xp5_R xp5_SL } $sizes { x1p5_L x1p5_R x1p5_SL }]
+  set buffers { x12f_L x12f_R x12f_SL x16f_L x16f_R x16f_SL }
+}
 if { $::env(SEARCH_REFERENCE) } {
   set stages {}
 } elseif { $mode eq "full" } {
   set stages [list [driver_cell u_rate_mux/u_and_full/u_cell/A] [get_cells u_rate_mux/u_and_full/u_cell] \
     [get_cells u_rate_mux/u_or_rate/u_cell] [get_cells u_rate_mux/u_test_mux/u_gate_clk] \
     [get_cells u_rate_mux/u_test_mux/u_cell]]
-  set options [list { L R SL } $sizes $sizes $sizes [concat $sizes x2_L x2_R x2_SL]]
+  set options [list $buffers $sizes $sizes $sizes [concat $sizes x2_L x2_R x2_SL]]
 } else {
   set stages [list [driver_cell u_rate_mux/u_test_mux/u_gate_tclk/A] [get_cells u_rate_mux/u_test_mux/u_gate_tclk] \
     [get_cells u_rate_mux/u_test_mux/u_cell]]
-  set options [list { L R SL } [concat $sizes x2_L x2_R x2_SL] [concat $sizes x2_L x2_R x2_SL]]
+  set options [list $buffers [concat $sizes x2_L x2_R x2_SL] [concat $sizes x2_L x2_R x2_SL]]
 }
 
 set out [open $::env(SEARCH_OUT) w]
@@ -63,8 +70,8 @@ proc walk { index choice } {
   set cell [lindex $::stages $index]
   set family [regsub {_ASAP7_75t_.*$} [get_property $cell ref_name] {}]
   foreach option [lindex $::options $index] {
-    if { [regexp {^(x[0-9p]+)_(.+)$} $option -> size vt] } {
-      set family [regsub {x[0-9p]+$} $family $size]
+    if { [regexp {^(x[0-9p]+f?)_(.+)$} $option -> size vt] } {
+      set family [regsub {x[0-9p]+f?$} $family $size]
     } else {
       set vt $option
     }
