@@ -2,8 +2,19 @@
 # Break-before-make of the rate mux under the port registers' select hold. The RTL must prove with ideal
 # synchronizers and with one edge of skew in each, and the covers must reach both settled states and the way
 # back. Release 1.4's select, which follows every write, must fail with ideal synchronizers. The select held on
-# STATUS alone is safe with ideal synchronizers, so it must fail with skewed ones. The RTL with a core reset at
-# any time is run for the record only, because that reset clears the select during a switch.
+# STATUS alone is safe with ideal synchronizers, so it must fail with skewed ones.
+# The core reset at any time, with skewed synchronizers, is proved in two parts. prove_reset_rise searches every
+# way from a select rising on a mux settled on full to the 15th cclk edge after it, under timed clocks (cclk and
+# lclk_full 8 steps of about 111 ps a period, lclk_half 16, free phases, high 3 to 5 steps in 8 and 7 to 9 in
+# 16, a stretch of one step at most once in 8 half periods of each clock), and shows the mux settled on half
+# and seen so by the port registers there. prove_reset assumes that, with clocks otherwise free, and proves
+# break-before-make with the core reset rising and falling at any cclk edge, the select rising only on a mux
+# settled on full, and the reset's forced change only from the 15th cclk edge after the rise. cover_reset
+# reaches, under the timed clocks, a core reset during a switch to half and both ways back to full alone.
+# Release 1.5's core reset, which clears the select at once, and the reset's bound cut to 4 cycles must fail
+# prove_reset and, with both enables on, the timed search search_reset. The RTL with a core reset at any time
+# and untimed clocks (prove_reset_free) is run for the record only: untimed clocks let the mux's switch take
+# any number of cclk cycles, so the forced change after 15 cycles can still meet a switch in progress.
 # Usage: run_rate_select.sh WORK_FOLDER, with the RTL from $RTL_FOLDER (rtl if unset)
 set -u
 if [ $# -ne 1 ]; then
@@ -65,7 +76,8 @@ run() {
   fi
 }
 
-for case in rate_select_rtl rate_select_not_held rate_select_status_only; do
+for case in rate_select_rtl rate_select_not_held rate_select_status_only rate_select_reset_at_once \
+  rate_select_reset_hold_short; do
   prepare "$case" || status=1
 done
 
@@ -77,6 +89,15 @@ run rate_select_not_held search FAIL
 run rate_select_status_only prove_skew FAIL
 run rate_select_status_only search_skew FAIL
 run rate_select_status_only prove PASS 0
+run rate_select_rtl prove_reset_rise PASS
+run rate_select_rtl prove_reset PASS
+run rate_select_rtl cover_reset PASS
+run rate_select_reset_at_once prove_reset FAIL
+run rate_select_reset_at_once search_reset FAIL
+run rate_select_reset_hold_short prove_reset FAIL
+run rate_select_reset_hold_short search_reset FAIL
+# Untimed clocks allow a switch to half that lasts any number of cclk cycles, so the forced change in the
+# reset's 15th cycle can meet it: foreseen to fail, and kept to show what the timed part adds
 run rate_select_rtl prove_reset_free FAIL 0
 run rate_select_rtl search_reset_free FAIL 0
 exit $status
