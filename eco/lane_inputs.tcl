@@ -1,8 +1,9 @@
 # Lane input chains on the routed port
 # The lane inputs' hold buffers are sized for hold at FF, which leaves setup at SS a few picoseconds from
-# the top's wires (flat timing at SS, run release_1_4). The two buffers of each chain nearest the capture
-# register go from RVT to LVT of the same footprint, which gains about 20 ps at SS and costs under 10 ps
-# of the 50 ps or more of hold at FF. Wires and places stay as they are.
+# the top's wires (flat timing at SS, run release_1_4). The buffers of each chain nearest the capture
+# register go from RVT to LVT of the same footprint. Two gained about 20 ps at SS in release 1.4. Release
+# 1.6's rate mux brings the full-rate clock 2.4 ps earlier at SS, where flat timing then missed by 3.2 ps,
+# so a third follows, at a cost of about 10 ps of the 43 ps of hold at FF. Wires and places stay as they are.
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -41,7 +42,7 @@ foreach bterm [$block getBTerms] {
       lappend buffers $inst
     }
   }
-  foreach inst [lrange $buffers end-1 end] {
+  foreach inst [lrange $buffers end-2 end] {
     set name [[$inst getMaster] getName]
     set faster [$db findMaster [string map {_75t_R _75t_L} $name]]
     if { $faster eq "NULL" } {
