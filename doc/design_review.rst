@@ -247,8 +247,9 @@ sign-off. The status column is updated as those runs land.
        relaxed.
      - ``make clock-duty`` on release 1.1's levels, runs
        ``eco_rate_mux_duty`` and ``release_1_1``
-     - open, 444.8 ps at SS in releases 1.1 and 1.2 and 444.6 ps in release
-       1.3 (row ``rate_switch_phase``, runs ``release_1_1`` and ``release_1_3``)
+     - open, 444.8 ps at SS in releases 1.1 and 1.2, 444.6 ps in release
+       1.3 and 444.8 ps in release 1.6 (row ``rate_switch_phase``, runs
+       ``release_1_1``, ``release_1_3`` and ``release_1_6``)
    * - 22
      - high
      - Flat shift-mode hold at FF fails with the first cell choice: -2.5 ps

@@ -303,7 +303,8 @@ domain's clock runs. ``rst_core_n`` must stay low for at least 16 ns and
 hclk, and the first transfer after its release is taken.
 
 At power-up the rate muxes start in an unknown state, and they settle on
-``lclk_full`` only once ``rst_core_n`` has cleared the rate bits. The lane
+``lclk_full`` only once ``rst_core_n`` has returned their selects to full,
+which it does within its first 15 cclk cycles after the synchronizer. The lane
 domains then take their reset from the mux output. The shortest power-up
 reset, all three pins low together for 16 ns from an unknown state and
 released on one hclk edge, is simulated by the bench run ``resets``, with an
@@ -311,10 +312,11 @@ access in the first cycle after it (which ends with ERROR and has no effect)
 and traffic afterwards. ``make check-power-up`` repeats that run from an
 unknown four-state start, from eight random two-state starts, and with every
 rate mux started in one of the slowest states and word clock phases that a
-search over all of them finds (run ``power_up_worst``). In the slowest start a
-mux gives its first full-rate edge only 10.50 ns after power-up, but passes
-half-rate edges before it, so every lane reset synchronizer sees at least four
-edges in the first 12 ns, well within the power-up reset. From some start
+search over all of them finds (run ``release_1_6``). In the slowest start a
+mux gives its first full-rate edge only 16.73 ns after power-up, after the
+release, but passes half-rate edges before it, so every lane reset
+synchronizer sees at least five clean edges while ``rst_lane_n`` is low,
+where it needs three. From some start
 states both word clocks pass a mux at once for a few nanoseconds, and its
 output then carries phases far shorter than 445.5 ps while the resets are
 still low. We therefore still recommend holding the resets well beyond the
@@ -556,9 +558,9 @@ The views come from the layouts that sign-off judged. From a clean checkout::
    make signoff
    make handoff
 
-``make signoff`` builds release 1.5, with the port and the top laid out anew
-from the RTL on release 1.0's floorplan and release 1.1's rate mux ECO and
-release 1.4's lane-input ECO on the port. It runs the sign-off command on the ECO's port and then on the top, and
+``make signoff`` builds release 1.6, with the port and the top laid out anew
+from the RTL on release 1.0's floorplan and the rate mux and lane-input ECOs
+on the port. It runs the sign-off command on the ECO's port and then on the top, and
 runs the own checks. Earlier releases build the same way from their own
 commits (README, section "Running"). ``make handoff`` then writes the views of
 those levels into ``build/handoff/``, one folder a level (``ssr_port/`` and
@@ -677,19 +679,20 @@ leave out". Of those, these matter for the chip:
   about a third of what the block draws under its stated load (section
   "Power grid and bumps").
 * The full-rate word clock's shortest phase at each port's rate mux is
-  444.5 ps at SS, 445.2 ps at TT and 445.0 ps at FF, within 1.0 ps of half a
-  period (445.5 ps), in either state of tclk (444.8, 445.4 and 445.1 ps in
-  releases 1.1 and 1.2). In release 1.0 it was 426.2 ps at SS. The lane flops
-  ask at most 76.4 ps of pulse width at SS in release 1.5, so their own
+  444.8 ps at SS, 445.4 ps at TT and 445.3 ps at FF, within 0.7 ps of half a
+  period (445.5 ps), in either state of tclk (444.5, 445.2 and 445.0 ps in
+  release 1.5). In release 1.0 it was 426.2 ps at SS. The lane flops
+  ask at most 92.2 ps of pulse width at SS in release 1.6, so their own
   checks hold with margin, but the specification's bound is not met exactly
   on the routed design, and any duty-cycle error of the word clock at the
   block's pin adds to these figures (``signoff/pending`` row
   ``rate_switch_phase``).
 * From some power-up states a port's rate mux passes both word clocks for a
-  few nanoseconds during the reset (run ``power_up_worst``); section "Resets"
-  recommends holding the resets beyond the minimum for that reason. A core
-  reset during a switch to half rate can do the same, because it clears the
-  mux's select at once.
+  few nanoseconds during the reset, and from the slowest it reaches
+  ``lclk_full`` only after a 16 ns reset ends (run ``release_1_6``); section
+  "Resets" recommends holding the resets beyond the minimum for that reason.
+  A core reset in service, also during a rate switch, lets the switch finish
+  and then returns the mux to ``lclk_full``.
 * Flat timing, with the ports' netlists inside the top, gives +16.8 ps of
   setup at SS and +8.0 ps of hold at FF in every mode. The top's sign-off
   times the ports by their Liberty views, which carry no derate, and does not

@@ -577,7 +577,8 @@ Resets
      - every cclk register of the top and the ports: counter (not aligned), bin
        fill counts, scheduler, sorter, streams, counters, port registers (lane
        enables return to 0, so every lane empties and goes idle, and rate bits
-       to full, so every rate mux moves to ``lclk_full``), the read side of
+       to full, so every rate mux returns to ``lclk_full`` once a switch in
+       progress has finished), the read side of
        each port's asynchronous FIFO and the register bridge's cclk side
      - lane domains, AHB slave
    * - ``rst_lane_n``
@@ -630,11 +631,17 @@ clock. If the status has not changed after 1 us, a word clock has stopped and
 software gives up. The other seven ports carry on without loss. While a port
 switches, no pulse at its mux output is shorter than half a full-rate period.
 
-The rate mux has no reset of its own. At power-up it settles on ``lclk_full``
-within a few word-clock periods once ``rst_core_n`` has cleared the rate bit,
-provided both word clocks run. The core reset returns the mux's select to
-``lclk_full`` at once, so a core reset during a switch to half rate can pass
-both word clocks for a few nanoseconds, as a power-up can.
+The rate mux has no reset of its own. The core reset returns its select to
+``lclk_full`` the way a rate write does, once the switch in progress has
+finished, so a core reset asserted or released at any time during a switch
+gives no pulse at the mux output shorter than half a full-rate period. At
+the latest the select returns to full in the core reset's 15th cclk cycle,
+when a switch that began before the reset is past the point where it could
+still turn both enables on, provided both word clocks run. That bound gives
+the select its value at power-up, where the mux starts in an unknown state
+and settles on ``lclk_full`` within a few word-clock periods once its select
+is full, and returns a port whose half-rate clock has stopped to full. In
+test mode the core reset returns the select to full at once.
 
 AHB responses
 -------------

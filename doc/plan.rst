@@ -559,10 +559,25 @@ half side still seeing half with ``on_full`` low while the full side already
 sees full and has not yet seen ``on_half`` rise, and both enables would come
 on. Waiting for the two enables alone is not enough, because the side that
 must switch on next may not yet have seen the other side's enable rise. The
-core reset clears the select at once, as the 12 ns power-up reset
-needs the mux on ``lclk_full`` early, so a core reset during a switch to half
-rate can still overlap the two clocks for a few nanoseconds, as a power-up
-can.
+core reset returns the select to full in the same way, once the mux has
+settled, so a reset that meets a switch lets the switch finish first. A mux
+that cannot settle, because it starts in an unknown state at power-up or
+its half-rate clock has stopped, must still reach full, so the reset forces
+the select to full in its 15th cclk cycle (13.4 ns) whatever the mux shows.
+With both word clocks running, a switch to half rate that began before the
+reset has finished by then, and the port registers have seen it, so the
+forced change is an ordinary switch back to full. In the slowest case, with a
+synchronizer resolving late, the full side sees ``on_half`` rise about 12.4
+ns after the select's change, and the proof holds from the 14th cclk edge
+(*DALKEY-SSR sign-off and own checks*, section "Rate writes during a
+switch"). The bound also fits within the 16 ns power-up reset, which lasts 17
+cclk edges after its synchronizer, so the select is full before the reset
+ends. From the slowest start the mux then reaches ``lclk_full`` only after
+the release, but the lane domains still see at least five clean edges with
+``rst_lane_n`` low, where their reset synchronizers need three (run
+``release_1_6``). In test mode the lanes run on
+tclk behind the test mux, and a core reset of a few tclk cycles would never
+reach the bound, so there the reset clears the select at once.
 
 The routed design misses this bound, and the miss stays listed in
 ``signoff/pending`` (row ``rate_switch_phase``). In release 1.0 the clock's
@@ -673,8 +688,8 @@ clock duty check is given the new points between the pins and the mux output
 (``CLOCK_MUX_CELLS``, ``CLOCK_MUX_CLOCK_PINS``) are read only by release 1.0's
 build.
 
-The ECO (``eco/rate_mux_eco.tcl``) reads release 1.0's routed port and a cell
-table (``eco/rate_mux/nand_tuned.tcl``). It swaps the AND and OR cells for
+The ECO (``eco/rate_mux_eco.tcl``) reads the routed port and a cell
+table (``eco/rate_mux/nand_tuned.tcl`` in releases 1.1 to 1.5). It swaps the AND and OR cells for
 NAND cells of the same width in place, replaces the AO22 by a NAND at the same
 origin, and adds the two new NAND cells of the test mux. The fill within
 1.08 um and one row of the test mux is taken out, every other cell is locked,
@@ -712,6 +727,22 @@ picosecond, and the top's own wire adds -0.4 ps at SS and +0.6 ps at FF, so no
 choice of cells cancels the difference at every corner, while a bound of
 exactly half a period leaves nothing for it. The miss stays listed in
 ``signoff/pending``.
+
+The wires around the mux move the balance by a few tenths of a picosecond
+whenever the port is laid out anew. On release 1.6's port the table of
+releases 1.1 to 1.5 left 443.8 ps at SS, the rising edge now the slower, so
+release 1.6 takes ``eco/rate_mux/nand_retuned.tcl``, the same cells with the
+combiner (``u_or_rate``) one size larger. It gives 444.8 ps at SS, 445.4 ps
+at TT and 445.3 ps at FF, at least release 1.4's figures at every corner.
+The table came from ``make eco-cell-search`` with gate sizes from xp5 to x1p5,
+the phases timed on the sign-off's extraction and the top's share taken as a
+range over the eight ports. No choice that keeps the full-rate clock's
+arrival at the lane tree within 4 ps early at SS and no later at FF comes
+closer to the bound. The larger combiner brings the full-rate clock 2.4 ps
+earlier at SS, where flat timing then missed by 3.2 ps on the top's lane
+inputs into the ports, so the lane-input ECO takes a third hold buffer of
+each chain to LVT (flat setup +16.1 ps at SS, and hold at FF 36.8 ps on
+those inputs, where it was 43.2 ps).
 
 Budgets
 ~~~~~~~

@@ -431,18 +431,23 @@ Rate writes during a switch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``make check-rate-reversal`` runs the port's RTL alone with the lane soft
-reset set. Each of its 800 rounds first lets the mux settle, then writes
+reset set. Of its 2,740 rounds, 920 first let the mux settle, then write
 CONTROL three times (32'h2, 32'h3, 32'h2, or the reverse from half rate) or
 four times, with 0 to 8 idle cycles between writes, where 0 is the next
-access the bus takes. The word clocks run 118 to 193 ppm off cclk in three
-phases, so the reversing write meets the switch at every phase of both
-clocks. The run fails on both enables on at once, on a high or low phase at
-the lane clock under 445.5 ps (445.0 ps while a word clock runs fast, whose
-own phase is then shorter), on STATUS not showing exactly the last rate
-within 1 us, or on CONTROL not reading back what was written. It takes about
-1 s, and its longest settling time is given in record ``release_1_5``. ``make
-check-rate-reversal-fails`` must find both enables on with release 1.4's
-select.
+access the bus takes. The other 1,820 write CONTROL 32'h2 and 32'h3 and
+assert ``rst_core_n`` for 16 to 20 ns, falling 1 to 13 cclk cycles after the
+second write's ``reg_sel``. The word clocks run 104 to 193 ppm off cclk and
+drift against each other in four phases of offsets (one with both fast), so the writes and the
+reset meet the switch at every phase of both clocks. The run fails on both
+enables on at once, on a high or low phase at the lane clock under 445.5 ps
+(445.0 ps while a word clock runs fast, whose own phase is then shorter), on
+STATUS not showing exactly the last rate within 1 us, on CONTROL not reading
+back what was written, and after a core reset on the mux not being on
+``lclk_full`` alone or CONTROL not reading 0 within 1 us of the release. It
+takes about 2 s. ``make check-rate-reversal-fails`` must find both enables on
+with release 1.4's select, with release 1.5's core reset, which cleared the
+select at once (317 overlaps), and with the reset's bound on the select hold
+cut to 4 cycles (33 overlaps).
 
 ``make check-rate-select-proof`` proves the same break-before-make on the
 RTL of the mux and the port registers with every register starting at 0,
@@ -454,9 +459,28 @@ stage that resolves late or a longer wire, within the one-period bound that
 the constraints put on every crossing. Covers reach both settled states and
 the way back. Release 1.4's select must fail, and so must the select held on
 STATUS's two mux bits alone, which proves with ideal synchronizers but not
-with skewed ones. The RTL with a core reset at any time is run for the
-record and fails, because the core reset clears the select during a switch
-(*DALKEY-SSR interface*, section "Rate switch").
+with skewed ones.
+
+A core reset at any time needs time, because the reset forces the select
+to full in its 15th cclk cycle whether or not the mux has settled. The check
+proves it in two parts, both with skewed synchronizers. The first times the
+clocks in steps of 111 ps (cclk and ``lclk_full`` 8 steps a period,
+``lclk_half`` 16, each from a free phase, 37.5 to 62.5% high and stretched by
+one step at most once in 8 half periods, far more than 200 ppm) and searches
+every way from a select rising on a mux settled on full to the 15th cclk
+edge after it. There the mux must have settled on half and the port
+registers must see it. This holds from the 14th edge and fails at the 13th,
+also with steps of 56 ps. The second assumes that result, with the clocks
+otherwise free and the core reset rising and falling at any cclk edge, and
+proves break-before-make, that the select rises only on a mux settled on
+full, and that the reset's forced change comes at the 15th edge after the
+rise or later (``abc pdr``). A timed cover reaches a reset during a switch to
+half and both ways back to full. Release 1.5's core reset and the bound cut
+to 4 cycles must fail both the second part and a timed search, which finds
+both enables on 36 and 44 steps after the rise. With untimed clocks alone the
+reset at any time still fails, because a switch may then last any number of
+cclk cycles, and that run is kept for the record. The whole check takes
+about 6.5 minutes (run ``release_1_6``).
 
 Mutant survivors
 ----------------
@@ -579,6 +603,19 @@ check-rate-reversal`` and ``make check-rate-select-proof`` join the RTL checks.
 make builds release 1.5's port and top from the RTL on the same floorplans,
 with both ECO scripts of the earlier releases.
 
+Release 1.6 mends a second way to the same fault: a core reset during a
+switch to half rate cleared the select at once. The core reset now returns
+the select to full once the mux has settled, and at the latest in its 15th
+cclk cycle, or at once in test mode (commits f4d6062 and f347a96). The rate
+reversal bench adds core reset rounds, the select proof proves the core
+reset at any time under timed clocks, and the power-up search and its
+worst-start bench model the new select. The port's layout changed the rate
+mux's rise-fall balance, so the rate mux ECO takes a new cell table
+(``eco/rate_mux/nand_retuned.tcl``, one size larger combiner), which brings
+the full-rate clock 2.4 ps earlier at SS, and the lane-input ECO moves a
+third hold buffer of each chain to LVT to keep flat setup at SS. make builds
+release 1.6's port and top from the RTL on the same floorplans.
+
 Releases 1.0 to 1.2 stay signed off on commits 08c9d53, 2c01fd0 and b0e39f1
 (runs ``release_1_0``, ``release_1_1`` and ``release_1_2``) and build from
 those commits, each into an empty build folder, with ``make signoff
@@ -603,14 +640,16 @@ What the checks leave out
   them (``signoff/pending``, row ``signoff_input_hashes``, a 'tool:' row, seen
   again on version 1.6d for releases 1.3 to 1.5). The flat timing and the hand-off
   check the layout themselves.
-* The rate reversal bench and proof run on the RTL only. The proof covers
-  every register starting at 0 with the core reset only at the start; a
-  core reset during a switch to half rate can turn both enables on, and
-  the power-up from other states is left to ``make check-power-up``. The
+* The rate reversal bench and proof run on the RTL only. The proof starts
+  every register at 0, and the power-up from other states is left to ``make
+  check-power-up``. Its timed part resolves 111 ps, models a metastable
+  synchronizer only as one late edge, and assumes that both word clocks run
+  and ``test_mode`` is 0; a stopped half-rate clock is not covered. The
   bench's phase bound is 445.0 ps while a word clock runs fast, and the
   select held on STATUS's two mux bits alone passes the bench, which has no
   synchronizer that resolves late. Only the proof's skewed model tells it
-  apart.
+  apart. The bench's synchronizers resolve ideally, so it cannot tell the
+  reset's bound of 15 cycles from one of 5 to 14.
 * The clock gates are shown to pass exactly the edges their registers and
   memories need by ``make check-memory-clocks``, ``make
   check-register-gates`` and ``make check-capture-gate``, and not by the
@@ -623,7 +662,10 @@ What the checks leave out
   window each SRAM draws 2.74 mW of Liberty power, above the specification's
   1.2 mW, so the sign-off counts it as Liberty gives it.
 * The ECO's attempts and the cell search were timed with the flow's own
-  extraction; only the released table went through the sign-off runs.
+  extraction, and release 1.6's search also with the sign-off's; only the
+  released table went through the sign-off runs. The search predicts the
+  phases within about 0.15 ps of ``make clock-duty``, which is as much as
+  the margin of release 1.6's table to release 1.4's figures.
 * The port's Liberty views carry no derate, so the top's own timing through
   them is about 5% light at the port pins, which only flat timing covers.
   For ASAP7 the three corners' parasitics are one extraction.
@@ -634,7 +676,7 @@ What the checks leave out
   reset; only the checks of run ``power_up_worst`` do.
 * The lane clear and capture gate checks run on the RTL only, with one seed.
 * The rate-switch simulation with SDF finds 440.3 ps at SS for the steady
-  full-rate clock of release 1.5, where the timer finds 444.5 ps, because the SDF gives each
+  full-rate clock of release 1.5 (440.9 ps in release 1.6), where the timer finds 444.5 ps (444.8 ps), because the SDF gives each
   arc one delay, taken at the worst input slew of the NAND gates of the rate
   mux, which their enable pins set. Record ``release_1_1`` shows the same for
   release 1.1's 439.6 ps.

@@ -3,7 +3,7 @@
 # the top's wires (flat timing at SS, run release_1_4). The buffers of each chain nearest the capture
 # register go from RVT to LVT of the same footprint. Two gained about 20 ps at SS in release 1.4. Release
 # 1.6's rate mux brings the full-rate clock 2.4 ps earlier at SS, where flat timing then missed by 3.2 ps,
-# so a third follows, at a cost of about 10 ps of the 43 ps of hold at FF. Wires and places stay as they are.
+# so a third follows, at a cost of 6.4 ps of the 43.2 ps of hold at FF. Wires and places stay as they are.
 read_db $::env(ECO_DB_IN)
 set block [ord::get_db_block]
 set db [ord::get_db]

@@ -1,18 +1,18 @@
 name,figure,value
 dalkey_ssr,bench_sector_stubs_per_crossing,48
-dalkey_ssr,cell_area_um2,4956.68
+dalkey_ssr,cell_area_um2,4807.01
 dalkey_ssr,core_area_um2,79432.4
 dalkey_ssr,die_area_um2,80196.2
 dalkey_ssr,excepted_endpoints,498
 dalkey_ssr,exceptions,14
-dalkey_ssr,hold_slack_ns,0.007975
+dalkey_ssr,hold_slack_ns,0.007893
 dalkey_ssr,max_delays_ns,1.341
 dalkey_ssr,period_ns,0.891
-dalkey_ssr,power_mw,85.9181
-dalkey_ssr,setup_slack_ns,0.062081
+dalkey_ssr,power_mw,87.0567
+dalkey_ssr,setup_slack_ns,0.060475
 dalkey_ssr,synth_cells,21359
 dalkey_ssr,timed_endpoints,49994
-dalkey_ssr,wire_length_um,340051
+dalkey_ssr,wire_length_um,326932
 dalkey_ssr_eco,bench_sector_stubs_per_crossing,48
 dalkey_ssr_eco,cell_area_um2,4807.14
 dalkey_ssr_eco,core_area_um2,79432.4
@@ -42,16 +42,16 @@ ssr_port,synth_cells,20111
 ssr_port,timed_endpoints,51073
 ssr_port,wire_length_um,143172
 ssr_port_eco,bench_sector_stubs_per_crossing,48
-ssr_port_eco,cell_area_um2,4393.68
+ssr_port_eco,cell_area_um2,4390.62
 ssr_port_eco,core_area_um2,6873.13
 ssr_port_eco,die_area_um2,7072.93
-ssr_port_eco,excepted_endpoints,10914
+ssr_port_eco,excepted_endpoints,10928
 ssr_port_eco,exceptions,19
-ssr_port_eco,hold_slack_ns,0.004162
+ssr_port_eco,hold_slack_ns,8.5e-05
 ssr_port_eco,max_delays_ns,6.291
 ssr_port_eco,period_ns,0.891
-ssr_port_eco,power_mw,5.71947
-ssr_port_eco,setup_slack_ns,0.008329
-ssr_port_eco,synth_cells,20217
-ssr_port_eco,timed_endpoints,51549
-ssr_port_eco,wire_length_um,148450
+ssr_port_eco,power_mw,5.84533
+ssr_port_eco,setup_slack_ns,0.019232
+ssr_port_eco,synth_cells,20244
+ssr_port_eco,timed_endpoints,51647
+ssr_port_eco,wire_length_um,149173

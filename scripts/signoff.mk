@@ -31,11 +31,11 @@ JUDGED_CHECKS := flat-timing clock-duty clock-duty-fails power-breakdown power-b
 # A level changed after routing keeps no stage databases, so it names PORT_FLOORPLAN_DB and PORT_PLACED_DB,
 # and its placed database, which has a rule that would build it, goes to make with -o.
 
-# Release 1.5: the port built anew from the RTL with its power recovery, on release 1.0's floorplan, with
-# release 1.1's rate mux ECO and release 1.4's lane-input ECO, and the top built anew on it. The port's
+# Release 1.6: the port built anew from the RTL with its power recovery, on release 1.0's floorplan, with
+# release 1.6's rate mux table and lane-input ECO, and the top built anew on it. The port's
 # checks run on the ECO's port, and the RTL checks on the patched RTL. Earlier releases build from their
 # own commits (README).
-RELEASE := 1.5
+RELEASE := 1.6
 PORT_CONFIG := signoff/ssr_port_eco.toml
 TOP_CONFIG := signoff/dalkey_ssr.toml
 LEVELS = PORT_WORK=$(ECO_PORT_WORK) PORT_SIGNOFF=$(BUILD)/signoff/ssr_port_eco \

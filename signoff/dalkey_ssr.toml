@@ -1,4 +1,4 @@
-# Top level, release 1.5: built anew from the RTL with the memories' clock gates, on release 1.5's port
+# Top level, release 1.6: built anew from the RTL with the memories' clock gates, on release 1.6's port
 include = ["signoff/dalkey_ssr.limits.toml", "signoff/dalkey_ssr_bumps.toml", "signoff/dalkey_ssr_checks.toml"]
 design = "designs/dalkey_ssr_eco.json"
 patience = 4
@@ -17,7 +17,7 @@ gds = "build/flow/dalkey_ssr/port/ssr_port.gds"
 lib = { slow = "build/flow/dalkey_ssr/port/ssr_port_SS.lib", typical = "build/flow/dalkey_ssr/port/ssr_port_TT.lib", fast = "build/flow/dalkey_ssr/port/ssr_port_FF.lib" }
 report = "build/signoff/ssr_port_eco/report.json"
 
-# The chip's floorplan takes release 1.5 as it took releases 1.1 to 1.4: same die, rows, pins and pin order
+# The chip's floorplan takes release 1.6 as it took releases 1.1 to 1.5: same die, rows, pins and pin order
 [frozen]
 start = "signoff/frozen/dalkey_ssr_release_1_1.def"
 keep = ["placement", "pins", "pin_order", "outline"]

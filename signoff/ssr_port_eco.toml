@@ -1,5 +1,5 @@
-# Port partition, release 1.5: built anew from the RTL on release 1.1's outline, rows and pins, with
-# release 1.1's rate mux ECO and release 1.4's lane-input ECO on the routed port
+# Port partition, release 1.6: built anew from the RTL on release 1.1's outline, rows and pins, with
+# the rate mux ECO (release 1.6's cell table) and the lane-input ECO on the routed port
 include = ["signoff/ssr_port.limits.toml", "signoff/ssr_port_checks.toml"]
 name = "ssr_port_eco"
 design = "designs/ssr_port_eco.json"
@@ -18,7 +18,7 @@ gds = "$eco/final/ssr_port.gds"
 [frozen]
 start = "signoff/frozen/ssr_port_release_1_1.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.5's port is built anew from changed RTL; the start is the die, rows and pins (supply straps included) of release 1.1's routed port, which scripts/frame_def.py cut from it"
+reason = "release 1.6's port is built anew from changed RTL; the start is the die, rows and pins (supply straps included) of release 1.1's routed port, which scripts/frame_def.py cut from it"
 
 # The sustained workload: every word clock and cclk at its rate and every lane at three stubs a crossing
 # (section "Power and drop on the sustained workload (release 1.3)" of the design plan)
