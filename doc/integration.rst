@@ -656,20 +656,20 @@ cover.
 Open items
 ----------
 
-Release 1.5 (commit 4924592) is signed off at both levels by one ``make
+Release 1.6 (commit 3b6782e) is signed off at both levels by one ``make
 signoff`` with the release bars, and the hand-off views come from that run
-(run ``release_1_5``). It holds each port's rate mux select while a switch is
-in progress, so that a rate write during a switch takes effect once the
-switch is over (*DALKEY-SSR interface*, sections "Rate switch" and "Where
-requests meet"), and both levels are laid out anew from their RTL on the
+(run ``release_1_6``). It holds each port's rate mux select while a switch is
+in progress, so that a rate write or a core reset during a switch takes
+effect once the switch is over (*DALKEY-SSR interface*, sections "Resets",
+"Rate switch" and "Where requests meet"), and both levels are laid out anew from their RTL on the
 floorplans of release 1.3: the port on release 1.0's floorplan,
 with release 1.1's outline, rows, pins, pin order and supply pins, and the top
 on release 1.1's floorplan, with the same die, rows, macro places, pins, pin
 order and supply wiring, so the chip's floorplan takes both unchanged. The
 port's LEF equals release 1.2's byte for byte and the top's release 1.1's.
 Liberty views, GDS, netlists, parasitics and the top's timing models are new
-with the new layouts. Releases 1.0 to 1.4 (commits 08c9d53, 2c01fd0, b0e39f1,
-f3eed4b, bd17ef2 and 2f2a7fb) stay signed off. What stays open is listed in
+with the new layouts. Releases 1.0 to 1.5 (commits 08c9d53, 2c01fd0, b0e39f1,
+f3eed4b, bd17ef2, 2f2a7fb and 4924592) stay signed off. What stays open is listed in
 ``signoff/pending`` and in the README, section "Open items", and the limits of
 the checks in *DALKEY-SSR sign-off and own checks*, section "What the checks
 leave out". Of those, these matter for the chip:
@@ -693,13 +693,14 @@ leave out". Of those, these matter for the chip:
   "Resets" recommends holding the resets beyond the minimum for that reason.
   A core reset in service, also during a rate switch, lets the switch finish
   and then returns the mux to ``lclk_full``.
-* Flat timing, with the ports' netlists inside the top, gives +16.8 ps of
-  setup at SS and +8.0 ps of hold at FF in every mode. The top's sign-off
+* Flat timing, with the ports' netlists inside the top, gives +16.1 ps of
+  setup at SS and +7.9 ps of hold at FF in full and half rate, and +0.8 ps of
+  hold at FF in shift, from a port's cclk tree to its lane tree. The top's sign-off
   times the ports by their Liberty views, which carry no derate, and does not
   see paths inside a port; only flat timing does.
-* The top's static drop is 1.30% on the full-load phase (1.13% in release
-  1.4, 1.03% in release 1.2), at a clock buffer in the column (x 270, y
-  54 um), within the top's 2.75% (record ``release_1_5``).
+* The top's static drop is 1.12% on the full-load phase (1.30% in release
+  1.5, 1.03% in release 1.2), at a hold buffer in the column (x 261, y
+  55 um), within the top's 2.75% (record ``release_1_6``).
 * All three corners use one extraction, as the kit gives one set of RC rules.
 
 The block's power at the chip depends on the traffic: the SRAMs' clocks run

@@ -635,10 +635,10 @@ What the checks leave out
   and three on the top of release 1.0 found no violation either, and together
   reached at least 64 of the port's windows and 302 of the top's (run
   ``release_1_0``). No further seeds were run on the layouts of releases 1.3
-  to 1.5, and the rest of the die is not checked.
+  to 1.6, and the rest of the die is not checked.
 * The sign-off command hashes its inputs when a run ends, not when it reads
   them (``signoff/pending``, row ``signoff_input_hashes``, a 'tool:' row, seen
-  again on version 1.6d for releases 1.3 to 1.5). The flat timing and the hand-off
+  again on version 1.6d for releases 1.3 to 1.6). The flat timing and the hand-off
   check the layout themselves.
 * The rate reversal bench and proof run on the RTL only. The proof starts
   every register at 0, and the power-up from other states is left to ``make

@@ -85,3 +85,8 @@ release_1_4,2026-12-22 17:31,2f2a7fb,ssr_port_eco,make signoff --release (fresh 
 release_1_4,2026-12-22 17:31,2f2a7fb,dalkey_ssr,make signoff --release (fresh clone; layouts equal the development build of 1d7f7cd),72.4,0.0,8.8,,0,4914.5,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; 86.445 mW, drop 1.127%, setup +72.4 / +113.0 / +189.3 ps; make check-bridge-reset and every other own check passed; make handoff wrote 50 files, the port's shift SDCs with each corner's tclk lead, and handoff-latency-fails failed as expected"
 release_1_5,2026-12-22 22:31,4924592,ssr_port_eco,make signoff --release (fresh clone; layouts equal the development build),17.1,0.0,0.4,,0,4380.0,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; 5.629 mW, drop 0.167%, setup +22.5 / +37.5 / +17.1 ps; rate mux select held while a switch is in progress; make check-rate-reversal and check-rate-select-proof pass and their broken inputs fail"
 release_1_5,2026-12-22 22:31,4924592,dalkey_ssr,make signoff --release (fresh clone; layouts equal the development build),62.1,0.0,8.0,,0,4956.7,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; 85.918 mW, drop 1.304%, setup +62.1 / +79.6 / +193.1 ps; clock nets of the largest buffers repaired to 64 ps by the estimate, worst routed 62.4 ps at SS; every own check passed in 41 minutes for the whole make signoff"
+release_1_6_development,2026-12-23 00:54,02afcf8,dalkey_ssr,make signoff (development; release 1.5's rate mux table),,,,,,,"both levels failed only record (and the top levels) against release 1.4's recorded figures; every own check passed; shortest full-rate phase at a mux output 443.8 / 444.6 / 445.4 ps at SS / TT / FF with release 1.5's table"
+release_1_6_development,2026-12-23 01:36,70f8900,dalkey_ssr,make signoff --record (development; table nand_retuned),,,,,,,"SIGNOFF PASS at both levels; flat timing failed at SS in full rate, -3.2 ps on lane27_data[1] into port 3's capture register; phase 444.8 / 445.4 / 445.3 ps"
+release_1_6_development,2026-12-23 02:14,591ae5c,dalkey_ssr,make signoff --record (development; third LVT lane input buffer),60.5,0.0,7.9,,0,4807.0,"every step passed; flat setup +16.1 ps at SS, lane inputs' hold at FF 36.8 ps; figures recorded in runs/signoff.csv"
+release_1_6,2026-12-23 03:10,3b6782e,ssr_port_eco,make signoff --release (fresh clone; layouts equal the development build of 591ae5c),19.2,0.0,0.1,,0,4390.6,"SIGNOFF PASS ssr_port_eco 29 checks with lock 2 of 2 and record 16 of 16; 5.845 mW, drop 0.140%, setup +23.7 / +23.7 / +19.2 ps, shift hold +0.085 ps; core reset holds the rate mux select until the mux settles or its 15th cycle; rate reversal bench and two-part proof pass, their broken inputs fail"
+release_1_6,2026-12-23 03:10,3b6782e,dalkey_ssr,make signoff --release (fresh clone; layouts equal the development build of 591ae5c),60.5,0.0,7.9,,0,4807.0,"SIGNOFF PASS dalkey_ssr 31 checks with lock 3 of 3 and record 16 of 16; 87.057 mW, drop 1.117%, setup +60.5 / +63.8 / +190.1 ps; mux phase 444.8 / 445.4 / 445.3 ps; flat setup +16.1 ps, hold +0.8 ps (shift FF); every own check passed in 35 minutes for the whole make signoff"
